@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan review and their fixes
+.. ===========================================================================
+
+=============================
+Deming-LPM Design Review
+=============================
+
+The plan of the slice was reviewed before design work by working concrete
+cases through it, and each fault listed below was shown with its failing case.
+Findings R1 to R12 and L1 to L6 come from the first review and S1 to S3 from a
+second review of the fixed plan. Every fix is part of the Deming-LPM
+Specification, and the last column names the test or run that covers it.
+
+====  ============================================  ========  ============================================  ==============================
+Id    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+R1    The first floorplan sent the queue output,    high      Every pass starts and ends in channel 1 and   global route of the trial
+      the pop-and-route key, the APB bus, the                 the middle of the walk lies in channel 2, so  netlist, ``make
+      write bus and two walk hops across rows B               only the walk state (about 40 wires) crosses  check-floorplan``
+      and C. That is 300 to 500 wires against                 each lane. The update engine stands under
+      about 300 usable tracks in three 40 um                  the APB pins and no logic stands between
+      lanes, so the block cannot route.                       rows B and C. The lane count with 35% held
+                                                              back is kept in the Deming-LPM
+                                                              Specification, section 7.4.
+
+R2    Rows A and D had their unpinned edge on the   high      One spare row between rows A and D and the    ``make check-floorplan``
+      core edge and their pin edge 15 um clear, so            core edge, two between rows B and C, no halo  (spare distance on the placed
+      the centres of four macros were 110.7 um                on unpinned edges, and groups at most 40 um   database)
+      from the nearest spare group. The planned 58            apart along every unpinned long edge.
+      um spacing assumed a group on the macro edge
+      itself.
+
+R3    A 170 um logic spacer between rows B and C    high      No logic in the spacer. The queue moves to    placement density of the trial
+      had 0.225 mm2 for the 16-entry queue (0.142             channel 1, and each channel height follows    netlist, ``make
+      mm2 with its read mux), the issue register,             its own cell list at no more than 65% local   check-floorplan``
+      the update engine and the level-0 registers,            density.
+      which is 78 to 100% before tree and repair.
+
+R4    Two macros and three 40 um passages need      high      The outline follows the row stack of two      outline computed at RTL
+      1,689 um of width, not the 1,650 um planned,            macros and two 65 um lanes, about 1,700 um    freeze, ``make
+      and the row stack then missed 56% at 1.3 to             wide, and the planning cell area gives 1,713  check-floorplan``
+      1.                                                      x 1,318 um. A smaller measured area raises
+                                                              the aspect ratio, which the specification
+                                                              states.
+
+R5    About 85 APB, clock and reset pins in a 40    medium    Row D stands at the west and east core        ``make check-floorplan`` (pin
+      um north gap need about 85 of its 100                   edges, which opens a gap of about 144 um at   sides)
+      tracks, beside the clock trunk.                         the north middle.
+
+R6    A parser key accepted at edge 3 and a         high      Two write ports, both written at the tail at  ``+test=queue``, pipeline
+      pop-and-route key decided at the same edge              one edge with the recirculated key first.     Murphi model
+      both need a queue write. The queue had one              The reservation keeps room for both.
+      write port and ``key_ready`` was registered
+      before the decision, so one key was lost.
+
+R7    A core reset dropped up to five posted        high      One outstanding command on a four-phase       handshake Murphi model,
+      writes already answered OKAY. After an APB              level handshake, command and data registers   ``+test=core_reset``,
+      reset the core could sample a stale Gray                without reset, non-posted writes, a core      ``+test=apb_reset``,
+      pointer and apply an old write again. With a            side re-armed only after it sees the request  ``+test=resets``
+      toggle handshake a read after a core reset              low, and ``apb_pslverr`` when the APB side
+      could complete with cleared data.                       sees the core in reset.
+
+R8    A core reset that drops ``A_WEN`` or moves    high      Every register in the fan-in of a macro pin   ``+test=core_reset`` (reset in
+      ``A_ADDR`` inside the macro's 0.85 ns setup             is reset synchronously or not at all          the write cycle of each table,
+      and hold window leaves the word undefined,              (extended by S1).                             then a read-back), structural
+      although the tables are to survive a core                                                             check of those registers'
+      reset.                                                                                                reset pins
+
+R9    At all pop-and-route with minimum-size        medium    A bubble takes the first idle issue cycle     ``+test=workload`` (table
+      frames (119 M passes/s) only 4.8% of slots              and is forced only after 32 cycles, and       writes beside saturated
+      are spare, while back-to-back table writes              commands are non-posted, so forced bubbles    traffic)
+      could take 7 to 8 M slots/s and hold the                take at most 3.0% of slots.
+      slice to about 58.5 Mpps.
+
+R10   Ending the walk at ``leaf_base`` for a node   medium    An A0 encoding in which an empty slot ends    A1 gate count (eco/), A1
+      with any bitmap takes three decode gates a              at the node's default ``leaf_base`` and       equivalence and sign-off
+      level, plus gates to suppress the continue              leaves start at ``leaf_base + 1``. A1 then
+      and zero the count. That is eight gates a               forces the slot's child and leaf bits off,
+      level and 48 in all against the budget of               three decode gates and two nor2b a level, 30
+      30.                                                     in all with no margin. Those nets stay
+                                                              single and named, with fanout headroom.
+
+R11   Credits pulsed while the slice's reset        medium    ``core_rst_n`` also resets the header         ``+test=credits``
+      synchronizer still holds are lost for good,             editor's buffer, and credits start no
+      and a lone core reset strands the credits of            earlier than the fourth ``core_clk`` edge
+      up to 17 results in flight. Throughput falls            after release.
+      to 71 to 90% of one pass per cycle.
+
+R12   The budgets used an address setup credit of   medium    Figures corrected in the Deming-LPM           placed timing by path group
+      0.74 ns where real slews give 0.52 to 0.60              Specification, section 9, with 1 ns of the    (runs/)
+      ns, and a data hold of 0.85 ns where the                walk hop kept for the A1 change.
+      slow corner gives 1.05 ns. The
+      SRAM-to-register margin is only about 0.65
+      ns and the lane hops are about 1.4 mm.
+
+L1    A label parity error on the first pass of a   low       The key is not recirculated and its pass      ``+test=parity``
+      pop-and-route key leaves no result to carry             ends with a result that carries the parity
+      the status.                                             status.
+
+L2    A 20-bit label, or an out-of-range table      low       The label is taken as an offset from          ``+test=walk``, ``+test=regs``
+      address, aliases onto another entry (label              ``LABEL_BASE`` with a range check that ends
+      512 would read entry 0).                                in label miss, and an APB address beyond a
+                                                              table answers ``apb_pslverr``.
+
+L3    A clock-gated stage register in an empty      low       Valid bits are never clock gated.             ``+test=workload``,
+      slot could present an earlier slot's pass                                                             ``+test=random``
+      again.
+
+L4    Stepping A1 has no spare antenna diodes and   low       Spare groups include antenna diodes, and the  A1 gate count (eco/), A1
+      cannot buffer a tapped net.                             nets that A1 taps keep fanout headroom.       sign-off
+
+L5    The scan ports had no budget in functional    low       The locked limits give ``scan_*`` a           placed timing by path group
+      mode, so their paths were unconstrained                 functional budget.                            (runs/)
+      there.
+
+L6    The plan disagreed with itself on whether a   low       A recirculated key is written at the queue's  ``+test=queue``, pipeline
+      recirculated key bypasses the queue, which              tail.                                         Murphi model
+      would let it overtake queued keys.
+
+S1    An asynchronously asserted core reset clears  high      The core reset is synchronized in assertion   ``+test=core_reset`` (reset in
+      a slot's valid bit just before the edge that            and release, and every core register that     the write cycle of each
+      loads a macro's write-enable and                        can reach a macro pin or a clock-gate enable  table), structural check of
+      address-select registers. Their D inputs                is reset synchronously from it.               those registers' reset pins
+      change inside the setup window, so the
+      enable can load 1 while the select loads 0,
+      or either can go metastable, and a wrong
+      table word is written.
+
+S2    Next-hop write A is forced after 32 cycles    high      A minimum APB reset of 32 ``apb_clk``         ``+test=apb_reset``, handshake
+      and reaches the table about 376 ns after the            cycles, derived from the longest command,     Murphi model
+      core accepts it. An APB reset of eight                  and an APB side that waits for the
+      cycles (160 ns) ends before that, write B               acknowledgement low after its reset before a
+      reuses the command registers, and A's                   new request.
+      acknowledgement completes B, which is never
+      applied.
+
+S3    Inside each large macro, a point 103 um from  high      Spare groups also stand in the first cell     ``make check-floorplan``
+      the unpinned edge and straight above a strip            row against each large macro's pin edge, at   (spare distance on the placed
+      group is 104.9 um from it, and on the pin               most 35 um apart, as an exception to the 15   database)
+      side 88.3 + 15 + 1.9 = 105.2 um from the                um keep-out with pin access planned around
+      nearest channel cell. A band 98 to 108 um               them.
+      from the unpinned edge has no group within
+      100 um, about 40 um wide between the points
+      of the 140 um grid.
+====  ============================================  ========  ============================================  ==============================

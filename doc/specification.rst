@@ -1,0 +1,764 @@
+.. ===========================================================================
+.. specification.rst : pipeline, floorplan and clocking of the slice
+.. ===========================================================================
+
+==========================
+Deming-LPM Specification
+==========================
+
+1. Overview
+===========
+
+Deming-LPM is the lookup slice of an access-aggregation network processor. It
+resolves the top MPLS label of a key in a label table, or walks the IPv4
+destination address through a leaf-pushed multibit trie, and returns the egress
+port and the labels to push to the header editor. A pop-and-route label sends
+the key back through the pipeline for an IPv4 pass. Table writes and reads arrive over
+APB on their own clock and are slotted into the pipeline between lookups.
+
+The chip has two slices, one per traffic direction. Each carries 40 Gb/s of
+minimum-size Ethernet frames (84 bytes on the wire with preamble and gap), which
+is 59.5 Mpps. When every packet is pop-and-route, each needs two passes, so the
+slice must complete 119 M passes/s. It completes one pass per cycle at 125 MHz,
+which is 125 M passes/s and leaves 4.8% of the slots spare at that worst load.
+
+The block is hardened flat as one level, ``deming_lpm``, in IHP SG13G2. Stepping
+A0 is the design as frozen at RTL freeze. Stepping A1 is a metal-only respin of the A0 routed
+database (section 10). Ports, word formats, registers and the outcome of
+colliding requests are given in the Deming-LPM Interface Specification. The main
+figures are listed below. Figures that come from the plan rather than a run are
+marked as planned.
+
+=========================  ================================================
+Item                       Value
+=========================  ================================================
+Process                    IHP SG13G2, slow corner 1.08 V, 125 C
+Core clock                 125 MHz (``core_clk``)
+APB clock                  50 MHz (``apb_clk``), asynchronous
+Passes                     one per cycle, 125 M/s
+Latency                    18 cycles from key acceptance to result
+Memories                   nine single-port SRAM macros, 1.250 mm2
+Cells                      about 31,000, 0.56 mm2 (planned)
+Core outline               1,713 x 1,318 um (planned, fixed at RTL freeze)
+Utilization                56% including spares
+=========================  ================================================
+
+2. Pipeline
+===========
+
+2.1 Stages
+----------
+
+Every pass occupies one slot of a pipeline that never stalls. The issue stage
+admits a key only when a result credit is free for it, and, for a labeled key,
+when the key queue can reserve an entry to take it back. The stages are listed
+below, with each edge counted in ``core_clk`` cycles from the edge that loads
+the issue register.
+
+=======  ===========  =========================================================
+Edge     Stage        Work
+=======  ===========  =========================================================
+-1       queue        key accepted into the queue, and a recirculated key
+                      written at the same edge through the second write port
+0        issue        queue head, update bubble or nothing loaded into the
+                      issue register
+1        read 0       ``u_level0`` samples ``dest[31:24]`` and ``u_label``
+                      samples ``label - LABEL_BASE`` (subtract and range check
+                      in the cycle before)
+2        register 0   both words captured in read registers beside the macros
+3        walk 0       level-0 decode drives the level-1 node address or ends
+                      the walk, label decode picks swap, pop or pop-and-route,
+                      parity of both words is checked, and a pop-and-route key
+                      is written back to the queue
+4 to 14  register k   node word of level *k* captured at edge 2k+2 (k = 1 to 6)
+5 to 13  walk k       slot select, bitmap count and base add of level *k* drive
+                      the address of level *k+1* at edge 2k+3 (k = 1 to 5)
+15       next hop     walk 6 ends the walk and the pass's next-hop index drives
+                      ``u_nexthop``
+16       register 7   next-hop word captured
+17       result       result register loaded, ``res_valid`` high for one cycle
+=======  ===========  =========================================================
+
+A key accepted at edge -1 with an empty queue and a credit held gives its
+result after edge 17, which is 18 cycles against the specification's limit of
+20 cycles per pass. If the key bus later needs its own input register, the
+latency becomes 19 cycles, still inside the limit. Each trie level takes two
+cycles, one for the SRAM access and one for the walk logic.
+
+2.2 Slots, bubbles and recirculation
+------------------------------------
+
+A slot holds a key pass, an update bubble or nothing. An update bubble carries
+one table command down the pipeline and reads or writes only its own table at
+that table's access edge (section 3.1). It takes no credit and gives no result.
+A pass whose walk has ended keeps its next-hop index as state and does not
+enable the later node arrays.
+
+A pop-and-route key is decided at edge 3. The key is written at the tail of
+the queue at that edge, with ``labeled`` cleared and ``popped`` set, behind
+whatever was already queued. Its slot continues empty, gives no result, and
+returns its credit at edge 3. A labeled key whose label word fails parity, or
+whose label misses, is not recirculated and ends with a result that carries the
+status.
+
+2.3 Reservation
+---------------
+
+Every labeled pass reserves one queue entry at issue and releases it at its
+decision at edge 3, whether or not it recirculates. At most three labeled passes
+lie between those edges, so at most three entries are reserved. A recirculated
+key therefore always finds room and never waits.
+
+2.4 What crosses the channels
+-----------------------------
+
+The start and the end of every pass lie in channel 1 and the middle of the
+walk in channel 2 (section 7). Only the walk's state crosses between them,
+once up the west lane after walk 1 and once down the east lane after walk 5.
+That state is the next node address, the remaining stride bits, the walking
+flag, the next-hop index once the walk has ended, the status and the bubble
+flag (about 40 wires). The packet tag, the operation, the outgoing label and
+the label flags stay in channel 1 in their own stage registers from edge 0 to
+edge 16.
+
+Valid and bubble bits are never clock gated. Stage data registers of empty
+slots are gated, and because the valid bit beside them is always current, a
+gated register cannot hand an earlier slot's data to a later slot.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+All nine memories are IHP single-port macros behind the wrappers
+``lpm_sram_512x64`` and ``lpm_sram_256x32``. The macro
+RM_IHPSG13_1P_512x64_c2_bm_bist measures 784.48 x 191.34 um and
+RM_IHPSG13_1P_256x32_c2_bm_bist measures 416.64 x 118.78 um, 1.250 mm2 for all
+nine. The instances are listed below with their table number (Deming-LPM
+Interface Specification, section 3.3) and the edge at which they sample their
+address.
+
+=============  ========  =====  ============================  ====  ==============
+Instance       Size      Table  Contents                      Edge  Place
+=============  ========  =====  ============================  ====  ==============
+``u_label``    512 x 64  0      label actions                 1     row A west
+``u_level0``   256 x 32  1      first level, ``dest[31:24]``  1     channel 1 west
+``u_node1``    512 x 64  2      node array, level 1           3     row B west
+``u_node2``    512 x 64  3      node array, level 2           5     row C west
+``u_node3``    512 x 64  4      node array, level 3           7     row D west
+``u_node4``    512 x 64  5      node array, level 4           9     row D east
+``u_node5``    512 x 64  6      node array, level 5           11    row C east
+``u_node6``    512 x 64  7      node array, level 6           13    row B east
+``u_nexthop``  512 x 64  8      next hops                     15    row A east
+=============  ========  =====  ============================  ====  ==============
+
+The macro's clock-to-output is 6.42 ns at the slow corner, so each read
+register is placed beside its macro's output pins with nothing else on that
+path. Read registers are clock gated and load only in the cycle after their
+macro was read.
+
+3.2 Word formats and parity
+---------------------------
+
+The word formats are given in the Deming-LPM Interface Specification, section
+2.3. Every word carries one even-parity bit in its top bit. The update engine
+computes it on write and inverts it when the command asks for error injection.
+Parity is checked from the read register in the cycle after capture and is
+never on an address path. A failing word sets the pass's status (the earliest
+table of the pass wins) and pulses that table's error counter, and the walk
+continues on the word as read.
+
+3.3 Walk decode
+---------------
+
+Each walk stage takes the four stride bits of its level as the slot *s* and
+reads the slot's child bit and leaf bit out of the node word. Those two bits
+are held on single named nets (``slot_child``, ``slot_leaf``) that feed every
+use, because stepping A1 taps them (section 10). In parallel the stage counts
+the ones of ``child_map`` and ``leaf_map`` below the slot and adds them to
+``child_base`` or to ``leaf_base + 1``. The child bit selects the child
+address, the leaf bit the leaf's next hop, and an empty slot the node's default
+at ``leaf_base``. Level 6 ignores the child map. The rule itself, with its
+modulo-512 sums, is defined in the Deming-LPM Interface Specification, section
+2.3.
+
+3.4 Macro pins
+--------------
+
+The macro pins are driven as listed below.
+
+================  ===========================================================
+Pin               Connection
+================  ===========================================================
+``A_CLK``         ``core_clk`` tree, no later than the macro's read register
+``A_MEN``         registered, forced low while ``scan_en`` is high
+``A_WEN``         registered per macro, high only in its write cycle, forced
+                  low while ``scan_en`` is high
+``A_REN``         registered per macro, forced low while ``scan_en`` is high
+``A_ADDR``        pipeline address, or the write bus address when the
+                  registered address select is set
+``A_DIN``         write bus data (bits 31:0 for ``u_level0``)
+``A_BM``          tied high for whole-word writes
+``A_DLY``         tied high, as the macro requires
+``A_BIST_EN``     tied low, BIST disabled
+other BIST pins   tied low
+``A_DOUT``        read register within 30 um
+================  ===========================================================
+
+Every register that can reach a macro pin or a clock-gate enable is reset
+synchronously from the core reset, or has no reset. An asynchronous reset can
+then never move a macro pin between clock edges, so a write either completes
+whole or does not happen. Forcing the enables low under ``scan_en`` keeps
+shifting from writing a table.
+
+4. Update engine
+================
+
+4.1 Command flow
+----------------
+
+The APB side holds the identification register and the staging registers of a
+table word and its command. Every other access, table commands and core-side
+registers alike, becomes a command to the core side, and only one command is
+outstanding. The steps of a table command are listed below.
+
+====  ======  ================================================================
+Step  Domain  Action
+====  ======  ================================================================
+1     APB     command and data registers loaded, request raised (a level)
+2     core    request seen through a two-flop synchronizer, command fields
+              captured into the write bus registers, bubble requested
+3     core    bubble loaded into the issue register (section 4.2)
+4     core    bubble reaches the table's access edge, and the word is
+              written, or read into the read register
+5     core    acknowledgement raised after the write, or once the read word
+              is captured two edges later
+6     APB     acknowledgement seen through a two-flop synchronizer,
+              ``apb_pready`` raised, request dropped
+7     core    request seen low, acknowledgement dropped
+8     APB     acknowledgement seen low, next command may start
+====  ======  ================================================================
+
+The command and data registers have no reset and are held while the request is
+high, so they are sampled as stable levels. Register commands (``LABEL_BASE``,
+``STATUS`` and the counters) take no bubble and are acknowledged once applied.
+A table write completes on APB only after it has been applied.
+
+4.2 Bubble rule
+---------------
+
+A table command asks the issue stage for one bubble. The bubble takes the first
+issue cycle that has no key to send (queue empty or no credit), or is forced
+once the command has waited 32 cycles, and the key at the head then waits one
+cycle. Under saturated traffic every bubble is forced. Only one command is
+outstanding, so forced bubbles are at least 33 cycles apart and take at most
+3.0% of the slots. At all pop-and-route the slice needs 119 M of its 125 M
+slots, which leaves 4.8% spare, so table writes cannot lower the packet rate.
+
+4.3 Write bus
+-------------
+
+The write address and data go out on one broadcast bus (``wr_addr``,
+``wr_data``) to all nine macros and are held from the command's capture until
+its acknowledgement. Each macro's write enable, read enable and address select
+are registers loaded one edge before that macro's access edge from the bubble
+bit of the stage register, so each fires only in its own cycle. The bus is
+therefore stable for at least one cycle on each side of every write enable. A
+testbench assertion checks that ``wr_addr`` and ``wr_data`` equal their values
+of the cycle before and the cycle after whenever any write enable is high. That
+assertion is the written reason for any multicycle exception on the bus.
+
+4.4 Ordering
+------------
+
+A bubble travels down the pipeline like a pass, and every table is accessed at
+a fixed edge after issue. Writes and lookups are thus ordered by issue, and a
+lookup sees exactly the writes issued before it, in every table. A subtree
+written bottom-up stays invisible until the single write to its parent, and a
+pass never mixes old and new words of one update. A table read returns the
+word in the read register at that cycle and does not disturb lookups. The
+outcomes are listed in the Deming-LPM Interface Specification, section 5.
+
+5. Flow control
+===============
+
+5.1 Key queue
+-------------
+
+The key queue (``lpm_key_queue``) holds ``KEY_QUEUE_DEPTH`` keys of 112 bits.
+The plan is 16 entries, and 8 to 16 are allowed. The depth is set at the first
+synthesis to the value that brings the block nearest the planned cell area. The
+queue has two write ports, one for the parser and one for recirculated keys,
+and writes both at the tail at one edge with the recirculated key first. Its
+entries are clock gated.
+
+5.2 Key ready
+-------------
+
+``key_ready`` is a register. It is high only when the entries in use, plus the
+entries reserved by labeled passes in flight (section 2.3), plus the writes of
+the coming edge, leave room in the queue. It is low during core reset. A
+parser key and a recirculated key at the same edge are both written.
+
+5.3 Credits
+-----------
+
+A key is issued only when a result credit is free for it. ``res_credit`` goes
+to a port register, and each cycle that it is high adds one credit to a counter
+that resets to zero and holds at most 32. A pop-and-route first pass returns
+its credit at edge 3.
+
+The receiver depth for full rate follows from the credit loop. A credit is
+taken at the issue edge 0 and the result leaves after edge 17. A header editor
+that returns the credit from a register loaded at the edge where it takes the
+result raises ``res_credit`` after edge 18. The slice's port register takes it
+at edge 19, the counter at edge 20, and the credit can be spent at the issue
+edge 21. One pass issues in each cycle, so 21 credits are in flight and the
+header editor needs at least 21 entries, plus one for each further cycle that
+it holds a credit. Its maximum of 32 leaves 11 such cycles.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. In shift mode the tester drives both clock pins
+at 25 MHz.
+
+============  ============  =======  ==========================================
+Clock         Port          Period   Domain
+============  ============  =======  ==========================================
+``core_clk``  ``core_clk``  8.0 ns   pipeline, queue, SRAMs, core side of the
+                                     update engine (GbE byte clock)
+``apb_clk``   ``apb_clk``   20.0 ns  APB side, asynchronous to ``core_clk``
+shift         both ports    40.0 ns  mode ``shift`` only
+============  ============  =======  ==========================================
+
+The two functional clocks have no phase relation. Their only crossings are the
+command handshake and the core-in-reset flag, each through a two-flop
+synchronizer (``lpm_sync``), with command fields and read data qualified by the
+handshake levels.
+
+6.2 Reset synchronizers
+-----------------------
+
+The resets are synchronized as listed below. In ``test_mode`` both
+synchronizers are bypassed and the reset pins drive the resets directly.
+
+==============  ============================  =================================
+Reset           Synchronizer                  Use
+==============  ============================  =================================
+``core_rst_n``  two flops, assertion and      synchronous reset of every core
+                release                       register that has a reset
+``apb_rst_n``   two flops, release only       asynchronous reset of the APB
+                                              registers
+==============  ============================  =================================
+
+The core reset is synchronized in both assertion and release, so no macro pin
+or clock-gate enable moves between edges and a table write in progress either
+completes or does not start. Registers that need no reset (queue entries, stage
+data, read registers, the write bus) have none. The APB command and data
+registers have no reset either, so a reset of one side alone never changes what
+the other side samples. What each reset does alone is given in the Deming-LPM
+Interface Specification, section 6.
+
+6.3 Minimum reset lengths
+-------------------------
+
+A core reset alone must last until the APB side has seen it, so that a command
+waiting there ends with an error rather than waiting for an acknowledgement
+from a core side that has been cleared. The core's synchronizer applies the
+reset within three ``core_clk`` edges (24 ns), and the APB side's two-flop
+synchronizer sees the core-in-reset flag within three ``apb_clk`` edges
+(60 ns). That is 84 ns, about four ``apb_clk`` cycles, and the minimum is set at
+8 ``apb_clk`` cycles (160 ns) for margin.
+
+An APB reset alone must last until a command already taken by the core has
+been acknowledged and the acknowledgement has fallen again. Otherwise a late
+acknowledgement of the old command can complete a new one that is never
+applied. The longest command is a next-hop table command forced after the
+full bubble wait. Its steps are listed below.
+
+=============================================  =======  ======
+Step                                           Cycles   Time
+=============================================  =======  ======
+request through the core's synchronizer        3 core   24 ns
+bubble wait                                    32 core  256 ns
+issue to the next-hop table                    15 core  120 ns
+acknowledgement register                       1 core   8 ns
+acknowledgement through the APB synchronizer   3 APB    60 ns
+request seen low by the core                   3 core   24 ns
+acknowledgement register falls                 1 core   8 ns
+total                                                   500 ns
+=============================================  =======  ======
+
+The total is 25 ``apb_clk`` cycles, and the minimum is rounded up to 32
+``apb_clk`` cycles (640 ns). The low acknowledgement is seen on the APB side
+by 560 ns, also within the minimum. After its reset the APB side waits until it
+has seen the acknowledgement low before it raises a new request.
+
+When both resets are asserted together, each keeps its own minimum and they
+may be released in either order. A core released first waits for the request
+low, which the APB reset holds. An APB side released first sees the core in
+reset and answers accesses with ``apb_pslverr``. At power-up both are asserted
+with both clocks running for at least 32 ``apb_clk`` cycles. The minimum
+lengths are also listed in the Deming-LPM Interface Specification, section 6.3.
+
+6.4 Modes
+---------
+
+The block is timed in the two modes listed below.
+
+=====  ===========  =============  ============================================
+Mode   ``scan_en``  ``test_mode``  Clocks
+=====  ===========  =============  ============================================
+func   0            0              ``core_clk`` at 125 MHz, ``apb_clk`` at
+                                   50 MHz
+shift  1            1              both clock pins at 25 MHz
+=====  ===========  =============  ============================================
+
+6.5 Scan
+--------
+
+Full scan uses eight chains, seven on ``core_clk`` and one on ``apb_clk``. No
+chain mixes clocks, so none needs a lockup latch. No chain ends on the first
+stage of a synchronizer, to avoid a metastable capture reaching a scan output.
+The spare scan flops of section 7.6 are on ``core_clk`` and stitched into the
+chains. Chain lengths are set by scan insertion.
+
+6.6 Clock gates
+---------------
+
+Clock gates are ``lpm_clock_gate``, a wrapper around the latch-based cell
+sg13g2_slgcp_1, and their test enable is ``scan_en``. They gate the queue
+entries, the stage data registers of empty slots and the read registers of
+idle macros. Valid and bubble bits are never gated. Each gate enable comes from
+synchronously reset logic, so it is stable at the clock edge.
+
+7. Floorplan
+============
+
+7.1 Row stack
+-------------
+
+The SRAMs have all their pins on one long edge and block Metal1 to Metal4,
+while Metal5 runs horizontally over them and carries the grid. A wire can
+therefore cross a macro row only on Metal2 or Metal4 (both vertical) in a lane.
+The rows are listed below from south to north.
+
+==========  ==================================================  ====  ==========
+Row         Contents                                            Orn.  Pins face
+==========  ==================================================  ====  ==========
+strip       one cell row of spare groups
+A           ``u_label`` west, ``u_nexthop`` east                MX    channel 1
+channel 1   key queue, issue, ``u_level0`` at the west end
+            (R0), label stage, walks 0, 1 and 6, next hop,
+            result, credits
+B           ``u_node1`` west, ``u_node6`` east                  R0    channel 1
+spacer      two cell rows of spare groups
+C           ``u_node2`` west, ``u_node5`` east                  MX    channel 2
+channel 2   walks 2 to 5, update engine, APB interface under
+            the north pins
+D           ``u_node3`` at the west core edge, ``u_node4`` at   R0    channel 2
+            the east core edge
+strip       one cell row of spare groups
+==========  ==================================================  ====  ==========
+
+The walk runs from ``u_level0`` to ``u_node1`` in channel 1, up the west lane
+to ``u_node2``, east along channel 2 through ``u_node3``, ``u_node4`` and
+``u_node5``, down the east lane to ``u_node6``, and across channel 1 to
+``u_nexthop`` beside the east pins. Each lane hop is about 1.4 mm pin to pin.
+``u_level0`` faces ``u_label`` and stands about 40 um clear of row B's pin
+edge, so that the read registers and pin access of ``u_node1`` fit above it.
+
+7.2 Outline
+-----------
+
+Utilization is the standard-cell area, spares included and fill and decap
+excluded, over the core area outside the macros. The planning cell area is
+0.56 mm2 (31,000 cells at about 18 um2 after scan, tree and repair, spares
+included). At 56% the core is 1.250 + 0.56 / 0.56 = 2.25 mm2, which at 1.3 to
+1 gives 1,713 x 1,318 um (2.26 mm2, 55.6% utilization). The width cannot fall
+below two macros and two 65 um lanes, 2 x 784.48 + 2 x 65 = 1,699 um. A
+smaller measured cell area therefore lowers the height and raises the aspect
+ratio above 1.3. The outline is rounded to whole rows (3.78 um) and sites
+(0.48 um).
+
+7.3 Channels
+------------
+
+The macro rows and the four spare rows take 4 x 191.34 + 4 x 3.78 = 780.5 um,
+which leaves 537.5 um of the planned height for the two channels. Each channel
+is sized from its own cell list at no more than 65% local density, and the
+15 um pin keep-outs are not placeable. The capacity that results is listed
+below.
+
+==========  ======  ==============  =========  ============
+Channel     Height  Outside macros  Placeable  Cells at 65%
+==========  ======  ==============  =========  ============
+channel 1   350 um  0.550 mm2       0.497 mm2  0.323 mm2
+channel 2   188 um  0.321 mm2       0.274 mm2  0.178 mm2
+==========  ======  ==============  =========  ============
+
+The two channels hold 0.50 mm2 at 65%, and the spare groups in the strips and
+the spacer take at least 0.017 mm2. The remaining 0.04 mm2 of the planning
+area must stand in the lanes, the row D gap and between the macros of rows A to
+C (0.11 mm2 of area in all), or the channels run above 65%. The split is
+checked against the cell list of the first synthesis.
+
+7.4 Lanes
+---------
+
+Rows A to C leave a lane of 65 um at the west and east core edges. At a pitch
+of 0.48 um a lane has 135 tracks on each of Metal2 and Metal4, 270 in all, and
+holding back 35% leaves 175. The write bus is ``wr_addr`` (9), ``wr_data`` (64)
+and ``wr_table`` (4). The core-side register traffic is ``LABEL_BASE`` (20),
+the event and status inputs of the counters and ``STATUS`` (about 26), the
+bubble request and grant (2) and the core reset (1). The counted crossings are
+listed below.
+
+=============================================  ======  ======
+Crossing                                       West    East
+=============================================  ======  ======
+walk state (walk 1 west, walk 5 east)          40      40
+write bus to the five channel-1 macros         77
+table read-back from channel 1                         64
+core-side register traffic                             49
+clock, reset and scan (allowance)              10      10
+total                                          127     163
+usable tracks                                  175     175
+=============================================  ======  ======
+
+The core-side register traffic is counted on the east lane beside the
+read-back. Both lanes stay within the usable tracks. The count is kept current
+here as the netlist changes and is compared with the placed design by
+``make check-floorplan``.
+
+7.5 Pins
+--------
+
+Pins stand on the edges listed below, beside the logic that they serve.
+
+===================  ==========================================================
+Edge                 Ports
+===================  ==========================================================
+west, channel 1      ``key_valid``, ``key_ready``, ``key_data``, ``core_clk``,
+                     ``core_rst_n``
+east, channel 1      ``res_valid``, ``res_data``, ``res_credit``
+north, row D gap     ``apb_*``, ``apb_clk``, ``apb_rst_n``
+south, at the lanes  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+===================  ==========================================================
+
+The north gap between ``u_node3`` and ``u_node4`` is the core width less two
+macros, 144 um at the planned outline. That gives the 83 APB, clock and reset
+pins there about 300 tracks on one layer. Pin edges of the macros keep 15 um
+free of cells for pin access, so the read registers stand within 30 um of
+their pins. Unpinned macro edges have no halo.
+
+7.6 Spare groups
+----------------
+
+Spare groups hold scan flops on ``core_clk`` in their chains, gates for the
+respin and antenna diodes. They make up at least 3% of the cell area (0.017 mm2
+at the planning area), and one lies within 100 um of every core point, macros
+included. Each walk stage also has a group for the A1 change within 50 um of
+its logic.
+
+In the channels the groups stand on a grid of at most 140 um, so no point is
+more than 99 um from one. A point at mid-height in a large macro is 95.67 um
+from either long edge. Groups stand in the strips and the spacer against the
+unpinned edges with their centres 1.89 um (half a row) from the edge, at most
+40 um apart. A point straight above a group is then covered only up to 98.1 um
+from the unpinned edge. On the pin side the 15 um keep-out puts the nearest
+channel cells 16.9 um from the edge, which covers points only up to 83.1 um
+from it. That leaves a band 98 to 108 um from the unpinned edge uncovered,
+widening to about 40 um between the channel's 140 um grid points.
+
+Spare groups therefore also stand in the first cell row against every large
+macro's pin edge, at most 35 um apart, as an exception to the 15 um keep-out
+with pin access planned around them. At the worst offset between groups
+(20 um along the strips, 17.5 um along the pin edge) the strips cover up to
+96.1 um from the unpinned edge and the pin-edge row covers from 94.8 um, so
+the macro is covered throughout. The mid-height point is then 99.6 um from the
+nearest strip group and 99.1 um from the nearest pin-edge group.
+
+8. Power and clock tree
+=======================
+
+8.1 Power grid
+--------------
+
+TopMetal1 stripes (vertical) carry both rails across the block and are its
+supply pins. Metal1 rails join TopMetal1 through via stacks. Metal5 stripes
+cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` on VDD, and
+``VSS!``) and join TopMetal1. The chip's TopMetal2 straps cross the TopMetal1
+stripes, and the static IR drop is judged with feed points at those crossings.
+The limit is 3% on each rail. Signals use Metal1 to Metal5, and TopMetal2 is
+left to the chip. Stripe widths, pitches and the feed pitch are set in the
+power grid script and recorded with the grid's run.
+
+8.2 Clock trees
+---------------
+
+The ``core_clk`` tree starts at the west pin in channel 1, where most
+registers are, and reaches channel 2 through both lanes. The SRAM clock pins
+sit on the same tree as the registers, and each macro is clocked no later than
+its read register, which gives the SRAM-to-read-register path its skew. Leaf
+clusters are at most eight loads, as the Liberty fanout limit requires. The
+``apb_clk`` tree is small and stands in channel 2 under its north pin.
+
+9. Timing budgets
+=================
+
+The main margins at the slow corner, with 5% derates and 240 ps setup
+uncertainty, are listed below. They come from the kit's Liberty tables at
+realistic slews. The walk hop runs from a node's read register through slot
+select, bitmap count and base add to the next array's address pins, and it
+repeats across seven macros.
+
+=====================  ==============================================  ==================================
+Path                   Budget                                          Consequence
+=====================  ==============================================  ==================================
+SRAM to read register  8.0 - 0.24 - 6.74 (access with derate) - 0.35   read register within 30 um of its
+                       (scan flop setup) = 0.67 ns, about 0.65 ns      pin, skew toward the register
+walk hop               8.0 - 0.24 + 0.55 (negative address setup)      logic about 4 ns, hop wire about
+                       - 0.47 (clock to output) = 7.8 ns               1 ns, 1 ns kept for A1
+hold at SRAM pins      address 0.89 to 1.02 ns, data 1.05 ns at        hold delay at the root of
+                       slow, about 0.4 ns at fast                      register-launched nets, never on
+                                                                       the walk path
+key in and out         8.0 - 3.2 = 4.8 ns inside                       port registers at the west edge
+credit in              8.0 - 3.6 = 4.4 ns inside                       port register at the east edge
+result out             8.0 - 4.0 = 4.0 ns inside                       result register at the east edge
+APB in and out         20.0 - 9.0 = 11 ns inside                       none
+=====================  ==============================================  ==================================
+
+Port budgets are counted from the mean clock arrival at the port registers.
+The trial netlist must reach placed slow-corner timing within about 5% of the
+period (400 ps), with scan flops, clock gates, derates and uncertainty in
+place.
+
+10. Stepping A1
+===============
+
+Stepping A1 changes the A0 routed database in metal only, with A0's spare
+cells. Its two changes are listed below.
+
+=====  =========================================  ===========================
+No.    Change and implementation                  Budget
+=====  =========================================  ===========================
+1      A node whose ``child_base`` is 511 ends    30 gates, exactly five a
+       the walk at next hop ``leaf_base``. In     level, no margin
+       each of walks 1 to 6 the base is decoded
+       (and4, and4, and3) and the slot's child
+       and leaf bits are forced off (two nor2b),
+       so the slot takes the empty-slot path to
+       the node's default.
+2      A sticky ``STATUS`` bit 16 records a       about six gates and one
+       label-table parity error and is cleared    flop
+       by writing 1. One spare flop takes the
+       existing label parity error net and the
+       ``STATUS`` write strobe and joins the
+       status read data.
+=====  =========================================  ===========================
+
+Change 1 lands on the one-cycle walk path. The decode runs from the
+``child_base`` register bits in parallel with the slot select, so the path
+gains one nor2b and uses part of the 1 ns kept for it (section 9).
+
+The A0 design carries three hooks for these changes. The slot's child bit and
+leaf bit are single named nets (``slot_child``, ``slot_leaf``) that feed all
+their uses. Every ``child_base`` bit drives at most seven loads, so it can be
+tapped without buffering. ``STATUS`` bit 16 is unused and reads 0 in A0, and
+the label parity error pulse and the ``STATUS`` write strobe exist as nets. A
+core reset clears the A1 sticky bit like the other status bits.
+
+The respin follows the metal-only rules. No instance is added, moved or
+resized, the clock tree is untouched and every flop keeps its scan position.
+The XOR of every layer up to and including Contact between the A0 and A1 GDS
+must be empty. The respin is a script on the A0 routed database, with the RTL
+change as a patch in ``eco/``. It is proved equivalent to the patched RTL and
+signed off again at the same limits. Because change 1 has no margin, the patch
+is written and its gates counted at the trial netlist, before the spare plan is
+final.
+
+11. Verification
+================
+
+11.1 Models
+-----------
+
+A Python reference model (``model/``) gives the expected result of every key
+for both steppings and writes the test inputs in ``tests/cases/``. Two small
+Murphi models are checked by ``make model`` outside CI. The handshake model
+covers the command handshake across the clock boundary with both resets. The
+pipeline model covers bubbles, table writes, recirculation through the
+two-port queue, the reservation and credits, and checks order, data and
+deadlock. What each model leaves out, and any decision or counterexample that
+it produces, is recorded in this section when the models have run.
+
+11.2 Testbench runs
+-------------------
+
+The self-checking testbench ``deming_lpm_tb`` is written from the Deming-LPM
+Interface Specification and this document. Its runs are listed below.
+
+=========================  ====================================================
+Run                        Covers
+=========================  ====================================================
+``+test=workload``         saturated mixed traffic for at least 10,000 cycles,
+                           printing ``FIGURE pass_rate_permille`` and
+                           ``FIGURE pass_latency_cycles``, then table writes
+                           beside traffic
+``+test=walk``             walks ending at every level and at a node default,
+                           every label action and range case, child base 511
+``+test=update``           subtree written child first then parent during
+                           traffic, writes against lookups of the same word,
+                           table reads
+``+test=parity``           parity error injected in each table, status codes,
+                           counters, sticky bits
+``+test=credits``          credit starvation, credit at 32 held, credits at the
+                           earliest legal edge after reset, full rate after it
+``+test=queue``            full queue with recirculated and parser keys at one
+                           edge, ``key_ready``, order
+``+test=core_reset``       core reset alone mid-traffic and in the write cycle
+                           of each table, APB access during it, first access
+                           after it
+``+test=apb_reset``        APB reset alone mid-command and at its minimum
+                           length, first access after it
+``+test=resets``           both resets at minimum length from a random state,
+                           a reset in each cycle of the handshake
+``+test=regs``             register map, ``apb_pslverr`` cases, counters
+``+test=random``           random traffic and table writes against the model
+=========================  ====================================================
+
+11.3 Assertions and checks
+--------------------------
+
+A testbench assertion holds the write bus stable around every write enable
+(section 4.3). Short project scripts cover a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, a structural check that the registers in the fan-in of the macro
+pins and clock-gate enables have synchronous or no reset, and the floorplan
+and scan targets of the placed design (``make check-floorplan``: utilization,
+keep-outs, pin sides, macro orientation, lane crossings, spare distance,
+chains and routing layers). The A1 gate count is checked in ``eco/``.
+
+11.4 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command with one configuration for each
+stepping, ``signoff/deming_lpm.toml`` for A0 and ``signoff/deming_lpm_a1.toml``
+(named ``deming_lpm-a1``) for A1, both under the same locked limits. The modes
+are ``func`` and ``shift``. Figures that rest on a run not yet made are not
+given here and are recorded in ``runs/`` when the run is made.
+
+12. RTL freeze
+==============
+
+The RTL is not yet frozen. At freeze the outline is fixed from the measured
+cell area *A* as a core of 1.250 + *A* / 0.56 mm2 at 1.3 to 1, no narrower
+than 1,699 um and rounded to whole rows and sites. The outline then joins the
+locked limits, and if the width floor raises the aspect ratio above 1.3 the
+ratio is stated in section 7.2.
