@@ -1,0 +1,218 @@
+# ============================================================================
+# spares.tcl : spare groups for the metal-only respin
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc plan {name} {
+    [odb::dbDoubleProperty_find [ord::get_db_block] plan_$name] getValue
+}
+
+# ----------------------------------------------------------------------------
+# Group contents
+# ----------------------------------------------------------------------------
+# A full group carries a scan flop, the and4, and3 and two nor2b of one walk
+# level's change, and an antenna diode. Pin-edge groups carry the gates only.
+set full_group {sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_and4_1 sg13g2_and3_1 sg13g2_nor2b_1 sg13g2_nor2b_1 sg13g2_antennanp}
+set gate_group {sg13g2_tielo sg13g2_and4_1 sg13g2_and3_1 sg13g2_nor2b_1 sg13g2_nor2b_1}
+
+set strip_pitch    40.0
+set pin_edge_pitch 35.0
+set grid_pitch     140.0
+
+set clock_net [[$block findBTerm core_clk] getNet]
+if {$clock_net eq "NULL"} { utl::error FLW 7 "core_clk drives no net" }
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# ----------------------------------------------------------------------------
+# Free-space test against macros, blockages and earlier spares
+# ----------------------------------------------------------------------------
+# Outlines that spares must avoid: macros, and placement blockages if asked.
+proc avoid {with_blockages} {
+    set ::spare_taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend ::spare_taken [$inst getBBox] }
+    }
+    if {$with_blockages} {
+        foreach blockage [[ord::get_db_block] getBlockages] { lappend ::spare_taken [$blockage getBBox] }
+    }
+}
+
+avoid 1
+
+proc is_free {x1 y1 x2 y2} {
+    foreach box $::spare_taken {
+        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} { return 0 }
+    }
+    foreach box $::spare_placed {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 0 }
+    }
+    return 1
+}
+set ::spare_placed {}
+set ::spare_count  0
+
+# Places one group in the row that holds y (um), centred near x (um).
+# Returns 1 if it fits there.
+proc place_group {cells x y} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set dbu   [[$db getTech] getDbUnitsPerMicron]
+    set width 0
+    foreach name $cells { incr width [[$db findMaster $name] getWidth] }
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ydbu [expr {round($y * $dbu)}]
+        if {$ydbu < [$box yMin] || $ydbu >= [$box yMax]} continue
+        set site [[$row getSite] getWidth]
+        set x1 [expr {[$box xMin] + round((round($x * $dbu) - $width / 2 - [$box xMin]) / double($site)) * $site}]
+        set x1 [expr {max($x1, [$box xMin])}]
+        set x1 [expr {min($x1, [$box xMax] - $width)}]
+        if {$x1 < [$box xMin]} continue
+        if {![is_free $x1 [$box yMin] [expr {$x1 + $width}] [$box yMax]]} continue
+
+        set group [incr ::spare_count]
+        set low  [odb::dbNet_create $block spare_${group}_low]
+        set high NULL
+        set cursor $x1
+        set index 0
+        foreach name $cells {
+            set master [$db findMaster $name]
+            set inst [odb::dbInst_create $block $master spare_${group}_[incr index]_$name]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $cursor [$box yMin]
+            $inst setPlacementStatus FIRM
+            incr cursor [$master getWidth]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set pin [$mterm getName]
+                if {$name eq "sg13g2_tielo" && $pin eq "L_LO"} { $iterm connect $low; continue }
+                if {$name eq "sg13g2_tiehi" && $pin eq "L_HI"} {
+                    set high [odb::dbNet_create $block spare_${group}_high]
+                    $iterm connect $high
+                    continue
+                }
+                if {[$mterm getIoType] ne "INPUT" || $name eq "sg13g2_antennanp"} continue
+                # Scan pins are left to the chain stitching.
+                if {$pin in {SCD SCE}} continue
+                if {$pin eq "CLK"} {
+                    $iterm connect $::spare_clock_net
+                } elseif {$pin eq "RESET_B"} {
+                    $iterm connect $high
+                } else {
+                    $iterm connect $low
+                }
+            }
+        }
+        $low setDoNotTouch 1
+        if {$high ne "NULL"} { $high setDoNotTouch 1 }
+        lappend ::spare_placed [list $x1 [$box yMin] [expr {$x1 + $width}] [$box yMax]]
+        return 1
+    }
+    return 0
+}
+set ::spare_clock_net $clock_net
+
+# ----------------------------------------------------------------------------
+# Strips and spacer along the unpinned edges
+# ----------------------------------------------------------------------------
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set row_um  [expr {$row_height / double($dbu)}]
+
+set bottom_strip [expr {$core_ly + 0.5 * $row_um}]
+set top_strip    [expr {$core_uy - 0.5 * $row_um}]
+set spacer_low   [expr {$core_ly + [plan row_c_y] - 1.5 * $row_um}]
+set spacer_high  [expr {$core_ly + [plan row_c_y] - 0.5 * $row_um}]
+
+set strips [list $bottom_strip 0.0 $spacer_low 0.0 $spacer_high [expr {$strip_pitch / 2}] $top_strip 0.0]
+foreach {y stagger} $strips {
+    for {set x [expr {$core_lx + $strip_pitch / 2 + $stagger}]} {$x < $core_ux} {set x [expr {$x + $strip_pitch}]} {
+        place_group $full_group $x $y
+    }
+}
+
+# u_level0 stands in channel 1, so its unpinned edge gets a strip of its own.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMin] / double($dbu) - 0.5 * $row_um : [$box yMax] / double($dbu) + 0.5 * $row_um}]
+    for {set x [expr {[$box xMin] / double($dbu) + $strip_pitch / 2}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $strip_pitch}]} {
+        place_group $full_group $x $y
+    }
+}
+set strip_groups $::spare_count
+
+# ----------------------------------------------------------------------------
+# First row against each pin edge
+# ----------------------------------------------------------------------------
+# Groups against the unpinned edge alone leave a band on the pin side of each
+# macro's centre more than 100 um from any spare. Gate groups stand in the
+# first row of the pin keep-out, and blockages fill the gaps between them.
+avoid 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins_up [expr {[$inst getOrient] eq "MX"}]
+    if {$pins_up} {
+        set band_ly [expr {[$core yMin] + int(ceil(([$box yMax] - [$core yMin]) / double($row_height))) * $row_height}]
+    } else {
+        set band_ly [expr {[$core yMin] + int(floor(([$box yMin] - [$core yMin]) / double($row_height))) * $row_height - $row_height}]
+    }
+    set band_uy [expr {$band_ly + $row_height}]
+
+    set before [llength $::spare_placed]
+    set y  [expr {($band_ly + $row_height / 2) / double($dbu)}]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    for {set x [expr {$x1 + $pin_edge_pitch / 2}]} {$x < $x2} {set x [expr {$x + $pin_edge_pitch}]} {
+        place_group $gate_group $x $y
+    }
+
+    set cursor [$box xMin]
+    foreach group [lsort -integer -index 0 [lrange $::spare_placed $before end]] {
+        lassign $group gx1 gy1 gx2 gy2
+        if {$gx1 > $cursor} { odb::dbBlockage_create $block $cursor $band_ly $gx1 $band_uy }
+        set cursor $gx2
+    }
+    if {$cursor < [$box xMax]} { odb::dbBlockage_create $block $cursor $band_ly [$box xMax] $band_uy }
+}
+set pin_edge_groups [expr {$::spare_count - $strip_groups}]
+
+# ----------------------------------------------------------------------------
+# Grid over the channels and lanes
+# ----------------------------------------------------------------------------
+avoid 1
+for {set y [expr {$core_ly + $grid_pitch / 2}]} {$y < $core_uy} {set y [expr {$y + $grid_pitch}]} {
+    for {set x [expr {$core_lx + $grid_pitch / 2}]} {$x < $core_ux} {set x [expr {$x + $grid_pitch}]} {
+        place_group $full_group $x $y
+    }
+}
+set grid_groups [expr {$::spare_count - $strip_groups - $pin_edge_groups}]
+
+# ----------------------------------------------------------------------------
+# Supplies and protection
+# ----------------------------------------------------------------------------
+global_connect
+
+# Spare flops stay free, since the tree builder stops at a dont_touch sink.
+set spare_area 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        if {![$master isSequential]} { $inst setDoNotTouch 1 }
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+utl::report [format "Spare groups: %d strip, %d pin edge, %d grid, %.0f um2" \
+    $strip_groups $pin_edge_groups $grid_groups $spare_area]
