@@ -10,6 +10,7 @@
     "rtl/lpm_issue.sv",
     "rtl/lpm_apb_if.sv",
     "rtl/lpm_cmd_core.sv",
+    "rtl/lpm_readback_mux.sv",
     "rtl/lpm_label_stage.sv",
     "rtl/lpm_level0_stage.sv",
     "rtl/lpm_walk_stage.sv",

@@ -91,6 +91,8 @@ module deming_lpm #(
   logic [8:0]   table_command;
   logic [8:0]   table_write;
   logic [63:0]  table_word [9];
+  logic [63:0]  near_word;
+  logic         near_load;
 
   // Events
   logic [8:0]   parity_error;
@@ -296,15 +298,28 @@ module deming_lpm #(
     .core_in_reset  (core_srst)
   );
 
-  assign table_word[0] = label_word;
-  assign table_word[1] = {32'd0, level0_word};
-  assign table_word[2] = node1_word;
+  lpm_readback_mux u_readback (
+    .clk           (core_clk),
+    .scan_en       (scan_en),
+    .load          (near_load),
+    .table_select  (wr_table),
+    .label_word    (label_word),
+    .level0_word   (level0_word),
+    .node1_word    (node1_word),
+    .node6_word    (node6_word),
+    .next_hop_word (next_hop_word),
+    .near_word     (near_word)
+  );
+
+  assign table_word[0] = near_word;
+  assign table_word[1] = near_word;
+  assign table_word[2] = near_word;
   assign table_word[3] = node2_word;
   assign table_word[4] = node3_word;
   assign table_word[5] = node4_word;
   assign table_word[6] = node5_word;
-  assign table_word[7] = node6_word;
-  assign table_word[8] = next_hop_word;
+  assign table_word[7] = near_word;
+  assign table_word[8] = near_word;
 
   lpm_cmd_core u_cmd_core (
     .clk           (core_clk),
@@ -327,6 +342,7 @@ module deming_lpm #(
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .read_word     (table_word),
+    .near_load     (near_load),
     .label_base    (label_base),
     .parity_error  (parity_error),
     .label_miss    (label_miss),

@@ -27,6 +27,7 @@ module lpm_cmd_core (
   output logic [8:0]  wr_addr,
   output logic [63:0] wr_data,
   input  logic [63:0] read_word [9],
+  output logic        near_load,
 
   // Configuration, status and events
   output logic [19:0] label_base,
@@ -50,7 +51,7 @@ module lpm_cmd_core (
 
   // Edges counted from the bubble's issue; the count rests here once the
   // bubble has passed the last table.
-  localparam logic [4:0] BUBBLE_GONE = 5'd17;
+  localparam logic [4:0] BUBBLE_GONE = 5'd18;
 
   state_t           state;
   logic             req_seen;
@@ -64,6 +65,7 @@ module lpm_cmd_core (
   logic             pipe_clear;
   logic [4:0]       access_edge;
   logic [4:0]       done_edge;
+  logic             near_table;
   logic             table_done;
   logic             reg_access;
   logic             reg_write;
@@ -173,7 +175,11 @@ module lpm_cmd_core (
 
   // Access edge: 1 for the label and first-level tables, 2t-1 for the others
   assign access_edge = (wr_table == 4'd0) ? 5'd1 : {wr_table, 1'b0} - 5'd1;
-  assign done_edge   = wr_read ? access_edge + 5'd2 : access_edge;
+  // Channel-1 tables pass through the read-back register beside them, one
+  // edge later than the tables of channel 2.
+  assign near_table  = (wr_table <= 4'd2) | (wr_table >= 4'd7);
+  assign done_edge   = wr_read ? access_edge + (near_table ? 5'd3 : 5'd2) : access_edge;
+  assign near_load   = (state == TABLE_BUSY) & wr_read & near_table & (bubble_edge == access_edge + 5'd2);
   assign table_done  = (state == TABLE_BUSY) & ~bubble_req & (bubble_edge == done_edge);
 
   always_ff @(posedge clk) begin
