@@ -83,3 +83,25 @@ report-place: place
 
 clean-flow:
 	$(ORFS) clean_all
+
+# ----------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG = signoff/deming_lpm.toml
+PLACED_DB      = $(RESULTS)/3_place.odb
+
+.PHONY: ci function early model model-selftest
+
+model:
+	$(MAKE) -C model model
+
+model-selftest:
+	python3 model/test_lpm_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -v
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -v
+
+ci: model-selftest function ci-flow early

@@ -73,7 +73,8 @@ module lpm_cmd_core (
   logic             rdata_clk;
   logic [31:0]      reg_value;
   logic [31:0]      status_value;
-  logic             status_write;
+  // Kept as one net, so that stepping A1 can tap the STATUS write strobe.
+  (* keep *) logic  status_write;
   logic [8:0]       parity_clear;
   logic             parity_seen;
   logic             miss_seen;

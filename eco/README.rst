@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. README.rst : stepping A1 patch and its gate count
+.. ===========================================================================
+
+=================================
+Deming-LPM Stepping A1 RTL Change
+=================================
+
+Stepping A1 is a metal-only respin of the A0 routed database. Its RTL is the
+A0 RTL with ``a1.patch`` applied to a copy, so the files in ``rtl/`` always
+describe A0 and the A0 database can be rebuilt from them.
+
+1. Changes
+==========
+
+The patch holds the two changes of the Deming-LPM Interface Specification,
+sections 2.3 and 3.2, listed below.
+
+======  ==========================================  ====================  ==========
+Change  Function                                    File                  Budget
+======  ==========================================  ====================  ==========
+1       a node whose ``child_base`` is 511 ends     ``lpm_walk_stage``    30 cells
+        the walk at next hop ``leaf_base``
+2       ``STATUS`` bit 16 records a label-table     ``lpm_cmd_core``      30 cells
+        parity error until a write of 1 clears it
+======  ==========================================  ====================  ==========
+
+Change 1 decodes the all-ones base from the node word's read register and
+turns ``slot_child`` and ``slot_leaf`` off, so every slot takes the path of an
+empty slot to the node's default. Change 2 adds one flop, set by the label
+parity error pulse and cleared by the ``STATUS`` write strobe with data bit
+16, and joins it into the ``STATUS`` read data. The ``ID`` value is the same in
+both steppings.
+
+2. Applying the patch
+=====================
+
+The patch applies with ``patch -p1`` at the top of a copy of the repository
+tree, for example::
+
+    mkdir -p build/a1
+    cp -r rtl build/a1/
+    patch -p1 -d build/a1 < eco/a1.patch
+
+3. Hooks in A0
+==============
+
+A metal-only change can rewire existing nets and use spare cells, but it can
+neither add nor resize an instance. The A0 RTL therefore keeps the nets that
+the change taps, as listed below.
+
+======================  ======================================================
+Net                     Held in A0 by
+======================  ======================================================
+``slot_leaf``           keep attribute; it masks the leaf step, which
+                        counts only the slots below this one
+``g_child.slot_child``  keep attribute; its only load is the walking flag
+``node_word[40:32]``    read register outputs with spare fanout
+``status_write``        keep attribute in ``lpm_cmd_core``
+======================  ======================================================
+
+A kept net is not enough on its own, because synthesis removes any gate
+that is redundant in A0. An earlier form counted the slot's own leaf bit and
+masked the count with ``slot_leaf``. The mask on the top count bit, which only
+a full leaf map can set, was dropped, so the forced net would not have reached
+it. The proof of section 4 finds such a case.
+
+4. Gate count
+=============
+
+``count_a1_gates.sh`` synthesizes both steppings to the kit cells with Yosys
+(``read_slang``, hierarchy kept). It then places the A1 gates on the A0
+netlist at the hooks (``a1_netlist.py``), and proves every changed module
+equal to its A1 synthesis, with registers matched by name and cut. The script
+prints the cells added per instance next to the difference of a full
+resynthesis, which restructures the touched modules and is given for
+reference only. It fails when a change exceeds its budget, a hook is missing
+or a proof fails.
+
+The cells that the changes take from the spare groups are listed below.
+
+======  ===============  ===========================================  =====
+Change  Instance         Cells                                        Count
+======  ===============  ===========================================  =====
+1       each of walks    2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
+        1 to 5
+1       walk 6           2 ``and4``, 1 ``and3``, 1 ``nor2b``          4
+2       command core     ``nand2``, ``a21o``, ``nor2b``, ``nor4``,    8
+                         ``nand3``, ``nor2``, ``or2`` and one flop
+======  ===============  ===========================================  =====
+
+Walk 6 needs no ``nor2b`` for the child bit, because the last level ignores
+the child map. Change 1 takes 29 cells and change 2 takes 8, against 30 each.
