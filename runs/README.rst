@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. README.rst : table of flow runs
+.. ===========================================================================
+
+==================
+Deming-LPM Runs
+==================
+
+Every flow run that decided something is listed below, failed ones too, with
+its record beside this file. Times are at the slow corner (1.08 V, 125 C) with
+5% derates and 240 ps setup uncertainty. Placement figures use ideal clocks
+and estimated parasitics. A dash means the stage was not reached.
+
+========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
+Run       Commit      Stage reached            WNS ns    TNS ns    Hold ns  Overflow    DRC    Cell um2
+========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
+run-01    f11e604     global placement         +0.403    0.000     --       19,416 [1]  --     497,600
+run-02    f728bd4     global placement         +0.386    0.000     --       --          --     504,351
+========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
+
+[1] A global-route probe on the placed database, outside the flow.
+
+Records:
+
+* ``run-01.rst``: first placement of the whole RTL; lane overflow traced to
+  the read-back select.
+* ``run-02.rst``: read-back register in channel 1; crossings and paths by
+  group.
