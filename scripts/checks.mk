@@ -1,0 +1,56 @@
+# ============================================================================
+# checks.mk : scan shift and reset X checks on the netlists
+# ============================================================================
+
+CHECKS        := $(CURDIR)/build/checks
+SCAN_DB       ?= $(RESULTS)/3_place.odb
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+SCAN_CUT      ?= 3
+
+.PHONY: scan-shift scan-shift-bad xprop xprop-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+scan-shift: $(SCAN_DB)
+	python3 scripts/scan_shift.py --db $(SCAN_DB) --work $(CHECKS)/scan_shift
+
+# The cut chain must fail by trace and by shift, and the other seven must
+# still shift, so that the failure is the cut's own.
+scan-shift-bad: $(SCAN_DB)
+	mkdir -p $(CHECKS)/scan_cut
+	rm -f $(CHECKS)/scan_cut/deming_lpm.v
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECKS)/scan_cut/deming_lpm.v \
+	  openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(CHECKS)/scan_cut/write_verilog.log 2>&1
+	python3 tests/cases/scan_cut/cut.py $(CHECKS)/scan_cut/deming_lpm.v $(CHECKS)/scan_cut/cut.v $(SCAN_CUT)
+	if python3 scripts/scan_shift.py --netlist $(CHECKS)/scan_cut/cut.v --work $(CHECKS)/scan_cut \
+	    > $(CHECKS)/scan_cut/scan_shift.log; then \
+	  cat $(CHECKS)/scan_cut/scan_shift.log; echo "scan-shift-bad: FAIL, the cut chain passed"; exit 1; fi
+	cat $(CHECKS)/scan_cut/scan_shift.log
+	while read -r line; do \
+	  grep -qF "$$line" $(CHECKS)/scan_cut/scan_shift.log || { echo "scan-shift-bad: FAIL, missing '$$line'"; exit 1; }; \
+	done < tests/cases/scan_cut/expected.txt
+	if grep -E '^FAIL chain [0-9]+: (walking|.*pseudo-random|shifted length)' $(CHECKS)/scan_cut/scan_shift.log \
+	    | grep -v '^FAIL chain $(SCAN_CUT):'; then \
+	  echo "scan-shift-bad: FAIL, chains other than $(SCAN_CUT) failed to shift"; exit 1; fi
+	@echo "scan-shift-bad: PASS, the check failed on chain $(SCAN_CUT) cut at scan_in[$(SCAN_CUT)]"
+
+# ----------------------------------------------------------------------------
+# Reset X propagation
+# ----------------------------------------------------------------------------
+xprop: $(RESULTS)/1_synth.odb
+	python3 scripts/xprop.py --netlist $(SYNTH_NETLIST) --work $(CHECKS)/xprop
+
+# The key queue keeps X in its occupancy without its reset, and key_ready
+# follows it once the core reset is released.
+xprop-bad: $(RESULTS)/1_synth.odb
+	mkdir -p $(CHECKS)/xprop_bad
+	python3 tests/cases/xprop_bad/unreset.py $(SYNTH_NETLIST) $(CHECKS)/xprop_bad/unreset.v u_key_queue
+	if python3 scripts/xprop.py --netlist $(CHECKS)/xprop_bad/unreset.v --work $(CHECKS)/xprop_bad \
+	    > $(CHECKS)/xprop_bad/xprop.log; then \
+	  cat $(CHECKS)/xprop_bad/xprop.log; echo "xprop-bad: FAIL, the netlist without the queue's reset passed"; exit 1; fi
+	cat $(CHECKS)/xprop_bad/xprop.log
+	while read -r line; do \
+	  grep -qF "$$line" $(CHECKS)/xprop_bad/xprop.log || { echo "xprop-bad: FAIL, missing '$$line'"; exit 1; }; \
+	done < tests/cases/xprop_bad/expected.txt
+	@echo "xprop-bad: PASS, the check failed on the netlist without the queue's reset"
