@@ -51,25 +51,45 @@ proc serpentine {flops} {
     return $order
 }
 
+# A synchronizer's first stage is moved right before its second stage, so
+# that in shift mode too its output feeds that one flop alone.
+proc synchronizer_first_stage {inst} {
+    return [regexp {/meta(\\?\[|\$|$)} [$inst getName]]
+}
+
+proc keep_synchronizers {order} {
+    foreach inst $order {
+        if {![synchronizer_first_stage $inst]} continue
+        set second ""
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D"} { set second [$iterm getInst] }
+        }
+        if {$second eq ""} { utl::error FLW 9 "[$inst getName] drives no second stage" }
+        set order [lsearch -all -inline -not -exact $order $inst]
+        set order [linsert $order [lsearch -exact $order $second] $inst]
+    }
+    return $order
+}
+
 # ----------------------------------------------------------------------------
 # Chains: 0 to 6 on core_clk, 7 on apb_clk
 # ----------------------------------------------------------------------------
-set core_order [serpentine $domains(core_clk)]
+set core_order [keep_synchronizers [serpentine $domains(core_clk)]]
 set per_chain  [expr {int(ceil([llength $core_order] / 7.0))}]
+set start 0
 for {set chain 0} {$chain < 7} {incr chain} {
-    set chains($chain) [lrange $core_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set end [expr {$chain == 6 ? [llength $core_order] - 1 : min($start + $per_chain, [llength $core_order]) - 1}]
+    # A chain never ends on a first stage: it goes with its second stage.
+    if {$chain < 6 && [synchronizer_first_stage [lindex $core_order $end]]} { incr end -1 }
+    set chains($chain) [lrange $core_order $start $end]
+    set start [expr {$end + 1}]
 }
-set chains(7) [serpentine $domains(apb_clk)]
+set chains(7) [keep_synchronizers [serpentine $domains(apb_clk)]]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 for {set chain 0} {$chain < 8} {incr chain} {
     set flops $chains($chain)
-
-    # A synchronizer's first stage never ends a chain.
-    if {[regexp {/meta(\[|\$|$)} [[lindex $flops end] getName]] && [llength $flops] > 1} {
-        set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
-    }
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     set previous [$port getNet]
