@@ -385,7 +385,9 @@ module deming_lpm #(
   end
 
   // Write bus held one cycle before and after every write enable
-  a_write_bus_stable : assert property (@(posedge core_clk) disable iff (core_srst)
+  // The raw reset also disables it, since the synchronized reset holds any
+  // value at power-up until the port's reset has passed through it.
+  a_write_bus_stable : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
     !((|table_write) | $past(|table_write)) || ({wr_addr, wr_data} == $past({wr_addr, wr_data})));
 
   // ==========================================================================
