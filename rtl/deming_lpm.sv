@@ -390,6 +390,14 @@ module deming_lpm #(
   a_write_bus_stable : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
     !((|table_write) | $past(|table_write)) || ({wr_addr, wr_data} == $past({wr_addr, wr_data})));
 
+  // Queue reservation bounds
+  a_reserve_bound : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
+    !(u_issue.reserved == 2'd3 && u_issue.issue_labeled && !labeled_decided));
+  a_release_held : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
+    !labeled_decided || (u_issue.reserved != 2'd0));
+  a_fill_bound : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
+    6'(queue_used) + 6'(u_issue.reserved) <= 6'(KEY_QUEUE_DEPTH));
+
   // ==========================================================================
   // Tables
   // ==========================================================================

@@ -147,12 +147,4 @@ module lpm_issue #(
     key_accepted <= key_push;
   end
 
-  // Checks
-  a_reserve_bound : assert property (@(posedge clk) disable iff (srst)
-    !(reserved == 2'd3 && issue_labeled && !labeled_decided));
-  a_release_held : assert property (@(posedge clk) disable iff (srst)
-    !labeled_decided || (reserved != 2'd0));
-  a_fill_bound : assert property (@(posedge clk) disable iff (srst)
-    6'(used) + 6'(reserved) <= 6'(DEPTH));
-
 endmodule
