@@ -20,33 +20,117 @@ RTL            = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 SDC            = $(wildcard flow/sdc/*.sdc)
 SETUP          = $(BLOCK_DIR)/config.mk
 FLOORPLAN_TCL  = $(addprefix $(BLOCK_DIR)/,outline.tcl tracks.tcl fastroute.tcl scan.tcl macros.tcl rows.tcl pdn.tcl spares.tcl)
-PLACE_TCL      = $(addprefix $(BLOCK_DIR)/,scan_chains.tcl pins.tcl supplies.tcl)
+PLACE_TCL      = $(addprefix $(BLOCK_DIR)/,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl)
+CTS_TCL        = $(addprefix $(BLOCK_DIR)/,cts.mk clock_pins.tcl post_cts.tcl)
+GRT_TCL        = $(addprefix $(BLOCK_DIR)/,route.mk fastroute.tcl flop_sizes.tcl)
+ROUTE_TCL      = $(addprefix $(BLOCK_DIR)/,route.mk)
+FINISH_TCL     = $(addprefix $(BLOCK_DIR)/,route.mk)
+VIEWS          = $(WORK)/views
 
-.PHONY: all synth floorplan place ci-flow check-setup check-floorplan check-floorplan-bad \
-        report-place clean-flow
+.PHONY: all synth floorplan place cts route-global route gds views ci-flow check-setup \
+        check-floorplan check-floorplan-bad report-place report-congestion report-clock report-slack picture clean-flow
 
-all: ci-flow
+all: views
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the checksum of a stage's inputs and the stamp of the stage
+# before it. It is rewritten only when that checksum changes, so a stage
+# reruns for changed content and never for a touched file.
+STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
+
+STAMP_INPUTS_synth     = $(RTL) $(SDC) $(SETUP)
+STAMP_INPUTS_floorplan = $(STAMPS)/synth.md5 $(FLOORPLAN_TCL)
+STAMP_INPUTS_place     = $(STAMPS)/floorplan.md5 $(PLACE_TCL)
+STAMP_INPUTS_cts       = $(STAMPS)/place.md5 $(CTS_TCL)
+STAMP_INPUTS_grt       = $(STAMPS)/cts.md5 $(GRT_TCL)
+STAMP_INPUTS_route     = $(STAMPS)/grt.md5 $(ROUTE_TCL)
+STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(BLOCK_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl
+STAMP_INPUTS_gds       = $(STAMPS)/eco.md5 $(FINISH_TCL)
+
+$(STAMPS)/floorplan.md5: $(STAMPS)/synth.md5
+$(STAMPS)/place.md5:     $(STAMPS)/floorplan.md5
+$(STAMPS)/cts.md5:       $(STAMPS)/place.md5
+$(STAMPS)/grt.md5:       $(STAMPS)/cts.md5
+$(STAMPS)/route.md5:     $(STAMPS)/grt.md5
+$(STAMPS)/eco.md5:       $(STAMPS)/route.md5
+$(STAMPS)/gds.md5:       $(STAMPS)/eco.md5
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(STAMP_INPUTS_$*) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-# Each stage starts afresh when its inputs or its scripts change, since the
-# flow's own rules do not follow the hook scripts.
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETUP)
+# The flow's own rules go by dates, so each stage is cleaned and run by its
+# unconditional target, after the stage before it.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL)
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5 | $(RESULTS)/1_synth.odb
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
+$(RESULTS)/3_place.odb: $(STAMPS)/place.md5 | $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5 | $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5 | $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.md5 | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Hold and antenna repair on the routed database, with extracted parasitics.
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.md5 | $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.md5 | $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route-global: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One corner a session, so the slow view keeps its own clock-to-output.
+VIEW_FILES = $(addprefix $(VIEWS)/deming_lpm,.gds .lef _slow.lib .v .spef .sdc)
+
+$(VIEW_FILES) &: $(RESULTS)/6_final.gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/deming_lpm.gds
+	cp $(RESULTS)/deming_lpm.lef $(VIEWS)/deming_lpm.lef
+	cp $(RESULTS)/deming_lpm_slow.lib $(VIEWS)/deming_lpm_slow.lib
+	cp $(RESULTS)/6_final.v    $(VIEWS)/deming_lpm.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/deming_lpm.spef
+	cp $(RESULTS)/6_final.sdc  $(VIEWS)/deming_lpm.sdc
+
+views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -81,8 +165,33 @@ ci-flow: check-setup check-floorplan check-floorplan-bad
 report-place: place
 	REPORT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_place
 
+report-congestion: route-global
+	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=5_1_grt CONGESTION_IMAGE=$(WORK)/reports/congestion \
+	  $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion_grt
+
+# Setup and hold of one stage in the function mode, one corner a session.
+SLACK_STAGE ?= 6_final
+report-slack:
+	for corner in slow fast; do \
+	  REPORT_STAGE=$(SLACK_STAGE) REPORT_SDC=$(SLACK_STAGE).sdc $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/report_slack.tcl \
+	    RUN_LOG_NAME_STEM=report_slack_$(SLACK_STAGE)_$$corner CORNERS=$$corner || exit 1; \
+	done
+	grep -h '^SLACK' $(LOGS)/report_slack_$(SLACK_STAGE)_*.log
+
+# The README's picture, from the routed block.
+picture: route
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=5_route PICTURE_FILE=$(CURDIR)/doc/deming_lpm_layout.jpg \
+	  $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture
+
+report-clock: gds
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner || exit 1; \
+	done
+
 clean-flow:
 	$(ORFS) clean_all
+	rm -rf $(STAMPS) $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -104,4 +213,11 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -v
 
-ci: model-selftest function ci-flow early
+include scripts/checks.mk
+
+ci: model-selftest function ci-flow early scan-shift scan-shift-bad xprop xprop-bad
+
+# IR-drop feed points follow the TopMetal1 stripes of the grid.
+power-sources: $(RESULTS)/2_floorplan.odb
+	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_TOML=signoff/deming_lpm_power.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl

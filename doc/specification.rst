@@ -536,6 +536,14 @@ read-back. Both lanes stay within the usable tracks. The count is kept current
 here as the netlist changes and is compared with the placed design by
 ``make check-floorplan``.
 
+The lanes beside rows A to C are placement blockages, so their tracks carry
+crossings only and need no pin access. Each net between the channels crosses
+once. Before resizing, the flow takes the placement buffers out of every such
+net and puts one buffer among its loads in the far channel, and resizing then
+buffers each side on its own. Without this step the write bus was buffered in
+trees that branched in both channels and crossed in both lanes, which
+overflowed them.
+
 7.5 Pins
 --------
 
@@ -584,6 +592,12 @@ with pin access planned around them. At the worst offset between groups
 the macro is covered throughout. The mid-height point is then 99.6 um from the
 nearest strip group and 99.1 um from the nearest pin-edge group.
 
+The groups in the spacer and against the pin edges carry gates only. A spare
+flop in the spacer would need its clock, scan enable and chain from channel 2
+across row C, where no vertical track exists. The gaps between the groups in
+the strips and the spacer are placement blockages, so no repair or tree
+buffer is legalized there.
+
 8. Power and clock tree
 =======================
 
@@ -608,6 +622,14 @@ sit on the same tree as the registers, and each macro is clocked no later than
 its read register, which gives the SRAM-to-read-register path its skew. Leaf
 clusters are at most eight loads, as the Liberty fanout limit requires. The
 ``apb_clk`` tree is small and stands in channel 2 under its north pin.
+
+The SRAM clock pins are detached while the tree is built and are then joined
+to the tree net at the clock input of their read clock gate. Each SRAM is
+therefore clocked ahead of its read register by the gate and the leaf buffers
+below it. Where that net already has eight loads, a new buffer takes over the
+gate and the SRAM. ``make report-clock`` gives the arrival and spread of each
+group at both corners on the routed layout and fails if an SRAM is clocked
+after its read register.
 
 9. Timing budgets
 =================

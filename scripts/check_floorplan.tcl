@@ -225,10 +225,20 @@ foreach inst [$block getInsts] {
 }
 if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells in pin keep-outs" }
 
-# Unpinned edges carry no blockage.
+# Unpinned edges carry no blockage. The lanes beside the macro rows are
+# blocked whole for the crossings, and the spacer and strips between their
+# spare groups.
+set lane_width [plan lane_width]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set matched 0
+    set matched [expr {[um [$box xMax]] <= $core_lx + $lane_width + 0.01 || [um [$box xMin]] >= $core_ux - $lane_width - 0.01}]
+    if {[array size lx] == 9} {
+        set low  [um [$box yMin]]
+        set high [um [$box yMax]]
+        if {($low >= $uy(u_node1) - 0.01 && $high <= $ly(u_node2) + 0.01) || $high <= $ly(u_label) + 0.01 || $low >= $uy(u_node3) - 0.01} {
+            set matched 1
+        }
+    }
     foreach role [array names zones] {
         lassign $zones($role) x1 y1 x2 y2
         if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} { set matched 1 }

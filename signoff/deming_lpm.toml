@@ -2,8 +2,17 @@
 # deming_lpm.toml : sign-off configuration of stepping A0
 # ============================================================================
 
-include = "signoff/deming_lpm.limits.toml"
+include = ["signoff/deming_lpm.limits.toml", "signoff/deming_lpm_power.toml"]
 design  = "design.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/deming_lpm/base"
+
+# Flow results
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Macros
 [[macro]]

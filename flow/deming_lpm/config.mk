@@ -58,6 +58,7 @@ export POST_PDN_TCL        = $(BLOCK_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BLOCK_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/supplies.tcl
+export PRE_RESIZE_TCL                = $(BLOCK_DIR)/write_bus.tcl
 export PLACE_DENSITY                 = 0.65
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
@@ -76,3 +77,11 @@ export HOLD_SLACK_MARGIN   = 0.06
 export SETUP_SLACK_MARGIN  = 0.0
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES          ?= 8
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Kept in files of their own, so that a change there leaves the stages before
+# it standing.
+include $(BLOCK_DIR)/cts.mk
+include $(BLOCK_DIR)/route.mk

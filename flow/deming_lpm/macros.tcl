@@ -113,6 +113,23 @@ foreach role $roles {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Lanes beside rows A to C
+# ----------------------------------------------------------------------------
+# Every net between the channels crosses rows B and C in a lane, on Metal2
+# or Metal4. Cells are kept out of the lanes beside the macro rows, so those
+# tracks carry crossings only and need no pin access.
+set lane_boxes {}
+foreach {lower upper} {u_label u_label u_node1 u_node2} {
+    set ly [[$macro($lower) getBBox] yMin]
+    set uy [[$macro($upper) getBBox] yMax]
+    lappend lane_boxes [list [$core xMin] $ly [[$macro($lower) getBBox] xMin] $uy]
+    lappend lane_boxes [list [[$macro(u_nexthop) getBBox] xMax] $ly [$core xMax] $uy]
+}
+foreach box $lane_boxes {
+    odb::dbBlockage_create $block {*}$box
+}
+
 foreach role $roles {
     set box [$macro($role) getBBox]
     utl::report [format "%-10s %-40s %-3s %9.2f %9.2f" $role [$macro($role) getName] \

@@ -135,10 +135,14 @@ set top_strip    [expr {$core_uy - 0.5 * $row_um}]
 set spacer_low   [expr {$core_ly + [plan row_c_y] - 1.5 * $row_um}]
 set spacer_high  [expr {$core_ly + [plan row_c_y] - 0.5 * $row_um}]
 
-set strips [list $bottom_strip 0.0 $spacer_low 0.0 $spacer_high [expr {$strip_pitch / 2}] $top_strip 0.0]
-foreach {y stagger} $strips {
+# The spacer gets gate groups. A flop there needs its clock, scan enable and
+# chain from channel 2 straight across row C, where no vertical track exists,
+# and those nets overflowed global routing.
+set strips [list $bottom_strip 0.0 $full_group $spacer_low 0.0 $gate_group \
+                 $spacer_high [expr {$strip_pitch / 2}] $gate_group $top_strip 0.0 $full_group]
+foreach {y stagger cells} $strips {
     for {set x [expr {$core_lx + $strip_pitch / 2 + $stagger}]} {$x < $core_ux} {set x [expr {$x + $strip_pitch}]} {
-        place_group $full_group $x $y
+        place_group $cells $x $y
     }
 }
 
@@ -199,6 +203,45 @@ for {set y [expr {$core_ly + $grid_pitch / 2}]} {$y < $core_uy} {set y [expr {$y
     }
 }
 set grid_groups [expr {$::spare_count - $strip_groups - $pin_edge_groups}]
+
+# ----------------------------------------------------------------------------
+# Strips and spacer closed to other cells
+# ----------------------------------------------------------------------------
+# A cell in the spacer or in a strip beside a macro can be reached only along
+# those rows, so a repair or tree buffer legalized there drew wires across the
+# macros. Once the groups stand, blockages fill the gaps between them.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^(u_[a-z0-9]+)/} [$inst getName] -> role]} {
+        set macro_box($role) [$inst getBBox]
+    }
+}
+set bands [list \
+    [$macro_box(u_label) xMin] [$core yMin] [$macro_box(u_nexthop) xMax] [$macro_box(u_label) yMin] \
+    [$macro_box(u_node1) xMin] [$macro_box(u_node1) yMax] [$macro_box(u_node6) xMax] [$macro_box(u_node2) yMin] \
+    [$macro_box(u_node3) xMin] [$macro_box(u_node3) yMax] [$macro_box(u_node3) xMax] [$core yMax] \
+    [$macro_box(u_node4) xMin] [$macro_box(u_node4) yMax] [$macro_box(u_node4) xMax] [$core yMax]]
+foreach {x1 band_low x2 band_high} $bands {
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y1 [$row_box yMin]
+        set y2 [$row_box yMax]
+        if {$y1 < $band_low || $y2 > $band_high || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} continue
+        set row_x1 [expr {max($x1, [$row_box xMin])}]
+        set row_x2 [expr {min($x2, [$row_box xMax])}]
+        set groups {}
+        foreach group $::spare_placed {
+            lassign $group gx1 gy1 gx2 gy2
+            if {$gy1 == $y1 && $gx2 > $row_x1 && $gx1 < $row_x2} { lappend groups $group }
+        }
+        set cursor $row_x1
+        foreach group [lsort -integer -index 0 $groups] {
+            lassign $group gx1 gy1 gx2 gy2
+            if {$gx1 > $cursor} { odb::dbBlockage_create $block $cursor $y1 $gx1 $y2 }
+            set cursor [expr {max($cursor, $gx2)}]
+        }
+        if {$cursor < $row_x2} { odb::dbBlockage_create $block $cursor $y1 $row_x2 $y2 }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Supplies and protection

@@ -1,0 +1,124 @@
+# ============================================================================
+# eco.tcl : hold and antenna repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+    utl::report [format "%s: setup %.3f ns, hold %.3f ns" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+remove_fillers
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+report_slack "Routed"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+set rerouted {}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas left by the router
+# ----------------------------------------------------------------------------
+# A gate pin of a spare flop that still breaks the antenna rule takes the
+# spare diode of its own group, which stands beside it in a closed strip
+# where repair found no room for a new one.
+set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
+check_antennas -report_file $antenna_report
+set handle [open $antenna_report]
+set antenna_text [read $handle]
+close $handle
+set net_name ""
+foreach line [split $antenna_text \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {$net_name ne "" && [regexp {Pin:\s+(spare_([0-9]+)_[0-9]+_\S+)/} $line -> pin_inst group]} {
+        foreach inst [$block getInsts] {
+            if {![string match spare_${group}_*_sg13g2_antennanp [$inst getName]]} continue
+            set diode [$inst findITerm A]
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$diode getNet] eq $net} continue
+            $inst setDoNotTouch 0
+            if {[$diode getNet] ne "NULL"} { $diode disconnect }
+            $diode connect $net
+            $inst setDoNotTouch 1
+            lappend rerouted $net
+            utl::report "Spare diode [$inst getName] put on $net_name"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold delay at the root of the write bus
+# ----------------------------------------------------------------------------
+# Extracted, the write bus reached the SRAM data pins up to 0.48 ns inside
+# their hold time at the slow corner and 0.20 ns at the fast one, while its
+# setup slack is over 3 ns. One delay cell after each write bus register
+# covers both corners and keeps hold buffers off the walk path.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_cmd_core/wr_(data|addr)\\\[} [$inst getName]]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set delay [odb::dbInst_create $block $delay_master write_bus_hold_$delayed]
+    set stub [odb::dbNet_create $block write_bus_hold_$delayed]
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    $output disconnect
+    $output connect $stub
+    [$delay findITerm A] connect $stub
+    [$delay findITerm X] connect $net
+    lappend rerouted $net
+    incr delayed
+}
+utl::report "Write bus delay cells: $delayed"
+
+# ----------------------------------------------------------------------------
+# Hold at both corners with extracted parasitics
+# ----------------------------------------------------------------------------
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells */sg13g2_sdf*]
+repair_timing -hold -hold_margin 0.03 -verbose
+detailed_placement
+
+# Nets of new or moved cells lose their wires and are routed again.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted $net }
+    }
+}
+set count 0
+foreach net [lsort -unique $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+}
+utl::report "Nets routed again: $count"
+global_connect
+# Crossings leave little room, so the few rerouted nets may overflow a
+# gcell here; the detailed router settles them.
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Rerouted nets can break the antenna rule again: one more round.
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,169 @@
+# ============================================================================
+# post_cts.tcl : SRAM clock pins, sign-off budgets and repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Gated subtree roots beside their gates
+# ----------------------------------------------------------------------------
+# The tree builder puts the root buffer of a gated subtree at the centre of
+# its registers, and the weak gate cell then drove up to 0.2 pF with 1.4 ns
+# of slew. The root buffer is moved against its gate and drives the wire.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[lindex $loads 0] getMaster] getName]]} continue
+    set box [$inst getBBox]
+    [lindex $loads 0] setLocation [$box xMax] [$box yMin]
+    incr moved
+}
+detailed_placement
+utl::report "Gated subtree roots moved to their gates: $moved"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# The read registers sit behind a clock gate, about 2 ns deeper in the tree
+# than the gate's own clock pin. An SRAM hung at the gate's input would be
+# clocked that much ahead of the walk registers that drive its address. Each
+# SRAM therefore joins the ungated leaf net near it whose arrival comes
+# latest while still at least the margin ahead of its first read register.
+set fanout_limit  8
+set lead_margin   0.25
+set search_radius 250.0
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Arrivals exist only once a timing search has run.
+sta::worst_slack_cmd max
+
+# Latest arrival of the rising clock edge at a pin, in ns, at any corner.
+# Database names carry their brackets escaped already.
+proc clock_arrival {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return "" }
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set time [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+# A leaf net is gated if a clock gate stands between it and the clock port.
+proc is_gated {net} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 1 }
+        if {[string match *gcp* [[$driver getMaster] getName]]} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 1 }
+        set net [$input getNet]
+    }
+    return 1
+}
+
+proc sink_count {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
+# Ungated register leaf nets of core_clk, with a sample clock pin each.
+set leaves {}
+set seen {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[sink_count $net] >= $fanout_limit || [is_gated $net]} continue
+    set box [$inst getBBox]
+    lappend leaves [list $net [$inst getName]/CLK [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach entry $::sram_clock_pins {
+    lassign $entry name original
+    set macro [$block findInst $name]
+    if {![regexp {^(u_[a-z0-9]+)/} $name -> role]} { utl::error FLW 21 "$name has no role" }
+    set gate [$block findInst $role/u_read_gate/u_cell]
+    if {$gate eq "NULL"} { utl::error FLW 22 "no read clock gate for $name" }
+
+    set first_read ""
+    foreach inst [$block getInsts] {
+        if {![string match $role/read_word* [$inst getName]]} continue
+        set time [clock_arrival [$inst getName]/CLK]
+        if {$time ne "" && ($first_read eq "" || $time < $first_read)} { set first_read $time }
+    }
+    if {$first_read eq ""} { utl::error FLW 23 "no clocked read register for $name" }
+    set target [expr {$first_read - $lead_margin}]
+
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set chosen ""
+    set chosen_time ""
+    foreach leaf $leaves {
+        lassign $leaf net sample x y
+        if {[sink_count $net] >= $fanout_limit} continue
+        if {hypot($x - $pin_x, $y - $pin_y) > $search_radius * $dbu} continue
+        set time [clock_arrival $sample]
+        if {$time eq "" || $time > $target} continue
+        if {$chosen eq "" || $time > $chosen_time} {
+            set chosen $net
+            set chosen_time $time
+        }
+    }
+
+    # No leaf fits: the gate's own clock net, ahead of the read registers.
+    if {$chosen eq ""} {
+        set chosen [[$gate findITerm CLK] getNet]
+        set chosen_time [clock_arrival [$gate getName]/CLK]
+        if {[sink_count $chosen] >= $fanout_limit} {
+            utl::error FLW 24 "no clock net with room for $name"
+        }
+    }
+    [$macro findITerm A_CLK] connect $chosen
+    utl::report [format "%s on %s, %.3f ns, first read register %.3f ns" $name [$chosen getName] $chosen_time $first_read]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean arrival at the registers, so the SDC is
+# read again now that the tree exists.
+set ::clock_tree_built 1
+source $::env(REPO_DIR)/flow/sdc/deming_lpm_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

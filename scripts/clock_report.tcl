@@ -1,0 +1,175 @@
+# ============================================================================
+# clock_report.tcl : clock arrival and skew by register group
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+if {[info exists ::env(CLOCK_DB)]} {
+    set database $::env(CLOCK_DB)
+} else {
+    set database $::env(RESULTS_DIR)/6_final.odb
+}
+if {![file exists $database]} {
+    puts "clock_report: no database $database"
+    exit 1
+}
+read_db $database
+set corner $::env(CLOCK_CORNER)
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(REPO_DIR)/flow/sdc/deming_lpm_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    puts "clock_report: $database is not routed, parasitics are estimated from placement"
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+# Arrivals exist only once a timing search has run.
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
+# Arrival of the rising clock edge at a pin
+# ----------------------------------------------------------------------------
+# The mean of the earliest and latest arrival, in ns, as the port budgets
+# count it. Returns "" for a pin that no clock reaches.
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} continue
+            lappend times [expr {[$path arrival] * 1e9}]
+        }
+        $paths finish
+    }
+    if {![llength $times]} { return "" }
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+proc clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    return ""
+}
+
+# Prints one group: count, earliest, mean, latest and spread.
+proc report_group {name pins} {
+    set times {}
+    foreach pin $pins {
+        set time [arrival $pin]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} {
+        puts [format "%-22s %5d  no clocked pin" $name 0]
+        return
+    }
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%-22s %5d  %7.3f  %7.3f  %7.3f  %7.3f" $name [llength $times] $low $mean $high [expr {$high - $low}]]
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+set roles {u_label u_level0 u_node1 u_node2 u_node3 u_node4 u_node5 u_node6 u_nexthop}
+
+set macro_pins {}
+set read_pins {}
+foreach role $roles {
+    set macro_pin($role) [get_pins $role/u_macro/A_CLK]
+    lappend macro_pins $macro_pin($role)
+    set read_pin($role) {}
+    foreach cell [get_cells -quiet $role/read_word*] {
+        set pin [clock_pin $cell]
+        if {$pin ne ""} { lappend read_pin($role) $pin }
+    }
+    if {![llength $read_pin($role)]} {
+        puts "clock_report: no read register found for $role"
+        exit 1
+    }
+    lappend read_pins {*}$read_pin($role)
+}
+
+# Registers that take a port's input or drive an output. A path's pins run
+# from its endpoint back to its startpoint.
+proc port_registers {inputs outputs} {
+    set pins {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [[lindex [[$end path] pins] 0] instance]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set pin [clock_pin $cell]
+        if {$pin ne ""} { lappend pins $pin }
+    }
+    foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [lreverse [[$end path] pins]] {
+            if {[get_property $pin is_register_clock]} { lappend pins $pin; break }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set core_ports [port_registers [get_ports {key_valid key_data[*] res_credit}] [get_ports {key_ready res_valid res_data[*]}]]
+set apb_ports  [port_registers [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
+                                [get_ports {apb_prdata[*] apb_pready apb_pslverr}]]
+
+set core_registers {}
+set apb_registers {}
+foreach pin [all_registers -clock_pins -clock core_clk] { lappend core_registers $pin }
+foreach pin [all_registers -clock_pins -clock apb_clk] { lappend apb_registers $pin }
+
+puts "=================================================================="
+puts "Clock arrival at the $corner corner (ns, mean of early and late)"
+puts "=================================================================="
+puts [format "%-22s %5s  %7s  %7s  %7s  %7s" group pins first mean last spread]
+report_group "SRAM clock pins"      $macro_pins
+report_group "read registers"       $read_pins
+report_group "core_clk port regs"   $core_ports
+report_group "apb_clk port regs"    $apb_ports
+report_group "core_clk registers"   $core_registers
+report_group "apb_clk registers"    $apb_registers
+
+# ----------------------------------------------------------------------------
+# Each SRAM ahead of its read register
+# ----------------------------------------------------------------------------
+puts ""
+puts [format "%-10s %8s %8s %8s" macro sram first_reg lead]
+set late {}
+foreach role $roles {
+    set sram [arrival $macro_pin($role)]
+    set first ""
+    foreach pin $read_pin($role) {
+        set time [arrival $pin]
+        if {$time ne "" && ($first eq "" || $time < $first)} { set first $time }
+    }
+    if {$sram eq "" || $first eq ""} {
+        puts "clock_report: $role has an unclocked SRAM or read register"
+        lappend late $role
+        continue
+    }
+    puts [format "%-10s %8.3f %8.3f %8.3f" $role $sram $first [expr {$first - $sram}]]
+    if {$sram > $first} { lappend late $role }
+}
+
+if {[llength $late]} {
+    puts "clock_report ($corner): SRAMs clocked after their read registers: $late"
+    exit 1
+}
+puts "clock_report ($corner): every SRAM is clocked no later than its read register"
