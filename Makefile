@@ -221,3 +221,22 @@ ci: model-selftest function ci-flow early scan-shift scan-shift-bad xprop xprop-
 power-sources: $(RESULTS)/2_floorplan.odb
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_TOML=signoff/deming_lpm_power.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every check runs even when an earlier one fails; the target fails at the
+# end if any did. The project's own checks run on the final database.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+.PHONY: signoff
+signoff: views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -v || failed="$$failed signoff"; \
+	CHECK_DB=$(FINAL_DB) SPARE_REACH_ENFORCED=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory report-clock || failed="$$failed report-clock"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

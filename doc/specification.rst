@@ -779,8 +779,27 @@ given here and are recorded in ``runs/`` when the run is made.
 12. RTL freeze
 ==============
 
-The RTL is not yet frozen. At freeze the outline is fixed from the measured
-cell area *A* as a core of 1.250 + *A* / 0.56 mm2 at 1.3 to 1, no narrower
-than 1,699 um and rounded to whole rows and sites. The outline then joins the
-locked limits, and if the width floor raises the aspect ratio above 1.3 the
-ratio is stated in section 7.2.
+The RTL is frozen at commit 610d5a6 (stepping A0). After freeze an RTL
+change needs a reason from a report, a review or a failing test, and that
+reason is written in its commit. Stepping A1 is the patch in ``eco/`` and
+leaves the A0 RTL as it is.
+
+The outline is fixed from the measured cell area, spares included and fill
+excluded, as a core of 1.250 + *A* / 0.56 mm2 at 1.3 to 1, rounded to whole
+sites (0.48 um) and rows (3.78 um). The figures of run-05 are listed below.
+
+==========================  ===========  ====================  ====================
+Cell area *A*               mm2          Core at 56%, 1.3:1    Die
+==========================  ===========  ====================  ====================
+placed, before the tree     0.503        1,699.20 x 1,266.30   1,719.36 x 1,288.98
+routed, tree and repair in  0.605        1,740.96 x 1,341.90   1,761.12 x 1,364.58
+==========================  ===========  ====================  ====================
+
+From the placed area the 1.3 to 1 core (1,671 x 1,285 um) is narrower than
+the 1,699 um floor of two macros and two lanes, so the width stays at the
+floor and the aspect ratio rises to 1.35. The clock tree, hold buffers and
+repair add 20% to the placed area, and the planning estimate of 0.56 mm2
+counted them too. The outline target is therefore the second row, a core of
+1,740.96 x 1,341.90 um (aspect ratio 1.30) in a die of 1,761.12 x 1,364.58 um,
+which gives 56% with the routed cells. The core of run-05 is 1,699.20 x
+1,364.58 um, where the routed cells fill 56.6%.

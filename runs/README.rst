@@ -16,8 +16,8 @@ Run       Commit      Stage reached            WNS ns    TNS ns    Hold ns  Over
 ========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
 run-01    f11e604     global placement         +0.403    0.000     --       19,416 [1]  --     497,600
 run-02    f728bd4     global placement         +0.386    0.000     --       --          --     504,351
-run-03    PENDING_COMMIT     global route (probe)     +0.496    0.000     --       0           --     500,203
-run-04    PENDING_COMMIT     GDS and views            +0.561    0.000     -0.283   0           0      610,658
+run-03    610d5a6     global route (probe)     +0.496    0.000     --       0           --     500,203
+run-04    610d5a6     GDS and views            +0.561    0.000     -0.283   0           0      610,658
 ========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
 
 [1] A global-route probe on the placed database, outside the flow.

@@ -6,7 +6,7 @@
 Run 03: Global Routing Through Lanes
 =====================================
 
-Global routing was judged on the placed database of commit PENDING_COMMIT with the
+Global routing was judged on the placed database of commit 610d5a6 with the
 flow's layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and
 Metal5) and 30 congestion iterations (``flow/deming_lpm/congestion.tcl``).
 The overflow by floorplan region showed that nearly all of it lay over rows
@@ -38,7 +38,7 @@ below.
 ====================================  =======  =======  =======  =======  =======
 Placed database                       Metal2   Metal3   Metal4   Metal5   Total
 ====================================  =======  =======  =======  =======  =======
-commit PENDING_COMMIT                        442      16       2,632    0        3,090
+commit 610d5a6                        442      16       2,632    0        3,090
 lanes blocked                         345      10       2,718    10       3,083
 lanes blocked, one crossing per net   0        0        0        0        0
 ====================================  =======  =======  =======  =======  =======

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     set delay [odb::dbInst_create $block $delay_master write_bus_hold_$delayed]
-    set stub [odb::dbNet_create $block write_bus_hold_$delayed]
+    set stub [odb::dbNet_create $block write_bus_hold_${delayed}_in]
     $delay setLocation {*}[$inst getLocation]
     $delay setPlacementStatus PLACED
     $output disconnect

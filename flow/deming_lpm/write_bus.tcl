@@ -106,7 +106,9 @@ foreach root $roots {
     }
     set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
     set buffer [odb::dbInst_create $block $buffer_master crossing_${count}_${name}]
-    set branch [odb::dbNet_create $block crossing_${count}_${name}]
+    # The new net's name differs from its buffer's, since a netlist cannot
+    # hold a net and a cell of one name.
+    set branch [odb::dbNet_create $block crossing_${count}_${name}_far]
     $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $buffer setPlacementStatus PLACED
     foreach iterm $far {
