@@ -69,3 +69,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["key_data[2]", "key_data[3]", "key_data[4]", "key_data[5]", "key_data[6]", "key_data[7]",
+          "key_data[8]", "key_data[9]", "key_data[10]", "key_data[11]", "key_data[12]", "key_data[13]",
+          "key_data[14]", "key_data[15]", "key_data[16]", "key_data[17]", "key_data[18]", "key_data[19]"]
+reason = "reserved key bits 19:2, which the slice ignores (Deming-LPM Interface Specification, section 2.1)"
