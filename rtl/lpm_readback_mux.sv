@@ -15,14 +15,22 @@ module lpm_readback_mux (
   output logic [63:0] near_word
 );
 
+  logic [3:0]  select;
   logic [63:0] selected;
   logic        gated_clk;
+
+  // The table number comes from the command engine across the east lane.
+  // It is held for the whole command, so a local copy taken one edge later
+  // serves the select and keeps the lane hop off the read-back path.
+  always_ff @(posedge clk) begin
+    select <= table_select;
+  end
 
   // Channel-1 tables
   // The word is chosen and registered here, beside its read registers, so
   // that only 64 wires cross the east lane to the command engine.
   always_comb begin
-    case (table_select)
+    case (select)
       4'd0:    selected = label_word;
       4'd1:    selected = {32'd0, level0_word};
       4'd2:    selected = node1_word;
