@@ -17,10 +17,18 @@ Run       Commit      Stage reached            WNS ns    TNS ns    Hold ns  Over
 run-01    f11e604     global placement         +0.403    0.000     --       19,416 [1]  --     497,600
 run-02    f728bd4     global placement         +0.386    0.000     --       --          --     504,351
 run-03    610d5a6     global route (probe)     +0.496    0.000     --       0           --     500,203
-run-04    610d5a6     GDS and views            +0.561    0.000     -0.283   0           0      610,658
+run-04    610d5a6     GDS and views            +0.561    0.000     -0.283   0           0 [2]  610,658
+run-05    5b058f1     whole sign-off           -1.191    -9.324    +0.035   0           4,403  605,135
 ========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
+
+[2] The router's own count. The kit's DRC deck was first run on run-05.
+
+Run-04 figures come from the flow's own extraction, which missed the
+parasitics of 106 nets made by the flow's scripts (their names clashed with
+their buffers'). Run-05 figures come from the whole sign-off run, which
+extracts afresh, with hold taken as the worst of both modes and all corners.
 
 Records:
 
@@ -32,3 +40,4 @@ Records:
   channels, layer holds and the spacer; global route without overflow.
 * ``run-04.rst``: SRAM clock pins on the register tree, routing, the hold
   ECO and the first GDS.
+* ``run-05.rst``: the first whole sign-off run, with its pending list.
