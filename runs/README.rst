@@ -19,6 +19,7 @@ run-02    f728bd4     global placement         +0.386    0.000     --       --  
 run-03    610d5a6     global route (probe)     +0.496    0.000     --       0           --     500,203
 run-04    610d5a6     GDS and views            +0.561    0.000     -0.283   0           0 [2]  610,658
 run-05    5b058f1     whole sign-off           -1.191    -9.324    +0.035   0           4,403  605,135
+run-06    4ded005     whole sign-off           -0.559    -1.781    +0.036   0           4,401  603,816
 ========  ==========  =======================  ========  ========  =======  ==========  =====  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -41,3 +42,5 @@ Records:
 * ``run-04.rst``: SRAM clock pins on the register tree, routing, the hold
   ECO and the first GDS.
 * ``run-05.rst``: the first whole sign-off run, with its pending list.
+* ``run-06.rst``: the read-back select's local table number; the second
+  whole sign-off run, recorded in ``signoff.csv``.
