@@ -85,9 +85,20 @@ Change  Instance         Cells                                        Count
 1       each of walks    2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
         1 to 5
 1       walk 6           2 ``and4``, 1 ``and3``, 1 ``nor2b``          4
-2       command core     ``nand2``, ``a21o``, ``nor2b``, ``nor4``,    8
-                         ``nand3``, ``nor2``, ``or2`` and one flop
+2       command core     next state: 1 ``and3``, 5 ``nor2b``;         19
+                         repeaters: 3 ``and3``; read data: 1
+                         ``and3``, 8 ``nor2b``; one flop
 ======  ===============  ===========================================  =====
 
 Walk 6 needs no ``nor2b`` for the child bit, because the last level ignores
-the child map. Change 1 takes 29 cells and change 2 takes 8, against 30 each.
+the child map. Change 1 takes 29 cells and change 2 takes 19, against 30
+each. In the routed A0 netlist, part of walk 6's ``slot_leaf`` loads take
+the net's complement, so the layout adds one ``nor2b`` that drives them and
+change 1 takes 30 spare cells there.
+
+The next-state gates of change 2 take the ``STATUS`` write strobe through two
+gates only, because the strobe is the latest of their inputs. The flop and
+those gates stand in channel 1 beside the strobe, and the ``STATUS`` read
+data lies in channel 2. The three repeaters carry the flop's output around
+rows B and C through the west lane, so that no cell drives more than about
+a quarter of that wire.

@@ -94,35 +94,45 @@ def walk_gates(level):
 # on its tie and srst enters through the next-state gates.
 def label_parity_gates():
     gates = [
-        # Sticky bit
+        # Sticky bit: set by a parity error, held unless cleared, dropped by srst.
+        # The clear strobe arrives late, so it passes only the last two gates.
+        ("sg13g2_nor2b_1", "a1_parity_n",
+         [("A", "parity_error[0]"), ("B_N", HIGH), ("Y", "a1_parity_n")]),
         ("sg13g2_and3_1", "a1_clear",
-         [("A", "status_write"), ("B", "wr_data[16]"), ("C", "wr_data[16]"), ("X", "a1_clear")]),
-        ("sg13g2_nor2b_1", "a1_keep",
-         [("A", "a1_clear"), ("B_N", "label_parity_seen"), ("Y", "a1_keep")]),
+         [("A", "status_write"), ("B", "wr_data[16]"), ("C", "a1_parity_n"), ("X", "a1_clear")]),
         ("sg13g2_nor2b_1", "a1_run",
          [("A", "srst"), ("B_N", HIGH), ("Y", "a1_run")]),
-        ("sg13g2_nor2b_1", "a1_drop",
-         [("A", "a1_keep"), ("B_N", "a1_run"), ("Y", "a1_drop")]),
-        ("sg13g2_nor2b_1", "a1_quiet",
-         [("A", "parity_error[0]"), ("B_N", "a1_drop"), ("Y", "a1_quiet")]),
+        ("sg13g2_nor2b_1", "a1_idle",
+         [("A", "label_parity_seen"), ("B_N", "a1_parity_n"), ("Y", "a1_idle")]),
+        ("sg13g2_nor2b_1", "a1_hold",
+         [("A", "a1_idle"), ("B_N", "a1_run"), ("Y", "a1_hold")]),
         ("sg13g2_nor2b_1", "a1_sticky_next",
-         [("A", "a1_quiet"), ("B_N", "a1_run"), ("Y", "a1_sticky_next")]),
+         [("A", "a1_clear"), ("B_N", "a1_hold"), ("Y", "a1_sticky_next")]),
         (FLOP, "a1_label_parity",
          [("CLK", "clk"), ("D", "a1_sticky_next"), ("RESET_B", HIGH), ("Q", "label_parity_seen")]),
 
-        # STATUS read data bit 16
+        # Repeaters to the read data, which lies across two macro rows
+        ("sg13g2_and3_1", "a1_seen_1",
+         [("A", "label_parity_seen"), ("B", "label_parity_seen"), ("C", "label_parity_seen"), ("X", "a1_seen_1")]),
+        ("sg13g2_and3_1", "a1_seen_2",
+         [("A", "a1_seen_1"), ("B", "a1_seen_1"), ("C", "a1_seen_1"), ("X", "a1_seen_2")]),
+        ("sg13g2_and3_1", "a1_seen_3",
+         [("A", "a1_seen_2"), ("B", "a1_seen_2"), ("C", "a1_seen_2"), ("X", "a1_seen_3")]),
+
+        # STATUS read data bit 16. The table flag enters at the head of the
+        # index decode, so the one gate that loads it sits beside its flop.
+        ("sg13g2_nor2b_1", "a1_index_0",
+         [("A", "is_table"), ("B_N", "reg_index[0]"), ("Y", "a1_index_0")]),
         ("sg13g2_nor2b_1", "a1_index_1",
-         [("A", "reg_index[1]"), ("B_N", "reg_index[0]"), ("Y", "a1_index_1")]),
+         [("A", "reg_index[1]"), ("B_N", "a1_index_0"), ("Y", "a1_index_1")]),
         ("sg13g2_nor2b_1", "a1_index_2",
          [("A", "reg_index[2]"), ("B_N", "a1_index_1"), ("Y", "a1_index_2")]),
         ("sg13g2_nor2b_1", "a1_index_3",
          [("A", "reg_index[3]"), ("B_N", "a1_index_2"), ("Y", "a1_index_3")]),
-        ("sg13g2_nor2b_1", "a1_index_4",
-         [("A", "reg_index[4]"), ("B_N", "a1_index_3"), ("Y", "a1_index_4")]),
         ("sg13g2_nor2b_1", "a1_status_read",
-         [("A", "is_table"), ("B_N", "a1_index_4"), ("Y", "a1_status_read")]),
+         [("A", "reg_index[4]"), ("B_N", "a1_index_3"), ("Y", "a1_status_read")]),
         ("sg13g2_and3_1", "a1_status_16",
-         [("A", "a1_status_read"), ("B", "label_parity_seen"), ("C", "label_parity_seen"), ("X", "a1_status_16")]),
+         [("A", "a1_status_read"), ("B", "a1_seen_3"), ("C", "a1_seen_3"), ("X", "a1_status_16")]),
         ("sg13g2_nor2b_1", "a1_status_16_n",
          [("A", "a1_status_16"), ("B_N", HIGH), ("Y", "a1_status_16_n")]),
         ("sg13g2_nor2b_1", "a1_rdata_16_n",

@@ -101,8 +101,8 @@ except = [
 reason = """in each walk level the spare and4, and3 and nor2b gates decode child_base 511 from the node word \
 registers and drive slot_leaf and slot_child in place of the slot select, so every load of those nets, and \
 the repair buffers on them, reads a spare output; one spare flop with spare gates holds STATUS bit 16 from \
-the label parity error and the STATUS write strobe and drives the D pin of read data bit 16 \
-(Deming-LPM Specification, section 10)"""
+the label parity error and the STATUS write strobe and drives the D pin of read data bit 16, through \
+three spare repeaters around rows B and C (Deming-LPM Specification, section 10)"""
 
 # No instance is added, removed, moved or resized in a metal-only respin.
 [[goal]]

@@ -91,8 +91,9 @@ foreach spare $spares {
         dict lappend free $cell [list $inst $group [centre $inst]]
     }
 }
-# A0's routing may run Metal2 over the open output of a spare gate, which
-# the router could free only by moving that net. Such spares are left out.
+# A0's routing may run Metal2 over the open output of a spare gate. The
+# route below holds A0's wires fixed, so the router must reach such an
+# output beside the covering wire, and the spare is set apart.
 set bucket [expr {10 * $dbu}]
 set outputs {}
 dict for {cell candidates} $free {
@@ -145,9 +146,11 @@ foreach net [$block getNets] {
         }
     }
 }
-utl::report "A1: [dict size $covered] free spare gates have a covered output and are left out"
+utl::report "A1: [dict size $covered] free spare gates have a covered output"
 # A covered spare stays a last choice, for a gate with no other spare in
-# reach; the router then has to reach its output beside the covering wire.
+# reach. With A0's wires held fixed, the router's own count can miss a short
+# between a new output and the covering wire, which sign-off's routing check
+# finds.
 set covered_free {}
 dict for {cell candidates} $free {
     dict set covered_free $cell [lmap candidate $candidates {
@@ -312,6 +315,20 @@ foreach entry $a1_nets {
 }
 
 set gate_count [llength $a1_gates]
+
+# A gate whose inputs all sit on one net is a repeater. Repeaters take no part
+# in the logic points and are placed last, spread along the path of their
+# chain, since their purpose is to span a distance.
+set repeaters {}
+for {set index 0} {$index < $gate_count} {incr index} {
+    lassign [lindex $a1_gates $index] change instance name master pins
+    set inputs [lmap {pin key} $pins { expr {$pin in {X Y Q} ? [continue] : $key} }]
+    if {$master ne "sg13g2_sdfrbpq_1" && [llength $inputs] > 1 && "HIGH" ni $inputs &&
+        [llength [lsort -unique $inputs]] == 1} {
+        dict set repeaters $index [list [lindex $inputs 0] [lindex [lmap {pin key} $pins { expr {$pin in {X Y} ? $key : [continue]} }] 0]]
+    }
+}
+
 set users {}
 set members {}
 for {set index 0} {$index < $gate_count} {incr index} {
@@ -320,6 +337,7 @@ for {set index 0} {$index < $gate_count} {incr index} {
         if {$key ne "HIGH" && [lsearch -exact $keys $key] < 0} { lappend keys $key }
     }
     dict set gate_keys $index $keys
+    if {[dict exists $repeaters $index]} continue
     foreach key $keys {
         dict lappend members $key $index
         if {![dict exists $fixed $key]} { dict lappend users $key $index }
@@ -350,6 +368,7 @@ proc connection_points {index placed} {
 
 for {set round 0} {$round < 20} {incr round} {
     for {set index 0} {$index < $gate_count} {incr index} {
+        if {[dict exists $repeaters $index]} continue
         set points [connection_points $index {}]
         if {[llength $points]} { dict set estimate $index [median_point $points] }
     }
@@ -364,6 +383,7 @@ for {set round 0} {$round < 20} {incr round} {
 # nearest to its logic point, found again from the neighbours chosen so far.
 set order {}
 for {set index 0} {$index < $gate_count} {incr index} {
+    if {[dict exists $repeaters $index]} continue
     lassign [lindex $a1_gates $index] change instance name master pins
     set rank 2
     if {[lsearch -exact $pins HIGH] >= 0 || $master eq "sg13g2_sdfrbpq_1"} { set rank 1 }
@@ -373,22 +393,16 @@ for {set index 0} {$index < $gate_count} {incr index} {
     lappend order [list $rank $index]
 }
 
-set used {}
-set placed {}
-foreach item [lsort -integer -index 0 $order] {
-    set index [lindex $item 1]
-    lassign [lindex $a1_gates $index] change instance name master pins
-    set needs_high [expr {[lsearch -exact $pins HIGH] >= 0}]
-    set point [median_point [connection_points $index $placed]]
+# The nearest free spare of a type to a point, an uncovered one first, that
+# passes the filter command when one is given
+proc nearest_spare {master point {filter {}}} {
     set best {}
     set best_distance 1e18
-    foreach pool [list $free $covered_free] {
-        foreach candidate [expr {[dict exists $pool $master] ? [dict get $pool $master] : {}}] {
-            lassign $candidate inst group location
-            if {[dict exists $used [$inst getName]]} continue
-            if {$needs_high && ![dict exists $tie_high $group]} continue
-            if {[signal_gap $index $location] > $reach} continue
-            set cost [distance $location $point]
+    foreach pool [list $::free $::covered_free] {
+        foreach candidate [dict get $pool $master] {
+            if {[dict exists $::used [[lindex $candidate 0] getName]]} continue
+            if {[llength $filter] && ![{*}$filter $candidate]} continue
+            set cost [distance [lindex $candidate 2] $point]
             if {$cost < $best_distance} {
                 set best $candidate
                 set best_distance $cost
@@ -396,22 +410,42 @@ foreach item [lsort -integer -index 0 $order] {
         }
         if {[llength $best]} break
     }
+    list $best $best_distance
+}
+
+proc in_reach {index needs_high candidate} {
+    lassign $candidate inst group location
+    expr {(!$needs_high || [dict exists $::tie_high $group]) && [signal_gap $index $location] <= $::reach}
+}
+
+proc take_spare {index candidate} {
+    dict set ::used [[lindex $candidate 0] getName] 1
+    dict set ::placed $index [lindex $candidate 2]
+    dict set ::choice $index $candidate
+}
+
+set used {}
+set placed {}
+foreach item [lsort -integer -index 0 $order] {
+    set index [lindex $item 1]
+    lassign [lindex $a1_gates $index] change instance name master pins
+    set needs_high [expr {[lsearch -exact $pins HIGH] >= 0}]
+    set point [median_point [connection_points $index $placed]]
+    lassign [nearest_spare $master $point [list in_reach $index $needs_high]] best best_distance
     if {![llength $best]} { utl::error FLW 904 "A1: no free $master within reach of $instance/$name" }
     if {[dict exists $covered [[lindex $best 0] getName]]} {
         utl::warn FLW 910 "A1: $instance/$name takes [[lindex $best 0] getName], whose output is covered by a Metal2 wire"
     }
-    dict set used [[lindex $best 0] getName] 1
-    dict set placed $index [lindex $best 2]
-    dict set choice $index [list {*}$best $best_distance]
+    take_spare $index [list {*}$best $best_distance]
 }
 
 # ----------------------------------------------------------------------------
 # Wire length refinement
 # ----------------------------------------------------------------------------
 # The greedy choice can leave a gate between two clusters of its logic. Each
-# gate in turn moves to the free spare that most shortens its nets, until no
-# move helps. A net counts its half perimeter, and a tap the distance to
-# the nearest pin of the tapped signal.
+# gate in turn moves to the uncovered free spare that most shortens its nets,
+# until no move helps. A net counts its half perimeter, and a tap the
+# distance to the nearest pin of the tapped signal.
 proc half_perimeter {points} {
     if {[llength $points] < 2} { return 0 }
     set xs [lsort -real [lmap point $points { lindex $point 0 }]]
@@ -426,7 +460,7 @@ proc key_cost {key placed} {
         return [half_perimeter [concat [lmap pin [dict get $::fixed $key] { lrange $pin 0 1 }] $points]]
     }
     set cost 0
-    foreach point $points { set cost [expr {$cost + [distance [nearest [dict get $::fixed $key] $point] $point]}] }
+    foreach point $points { set cost [expr {$cost + $::tap_weight * [distance [nearest [dict get $::tap_keys $key] $point] $point]}] }
     return $cost
 }
 
@@ -436,51 +470,89 @@ proc gate_cost {index placed} {
     return $cost
 }
 
+# A tap reaches the nearest pin of a branch with room under the Liberty
+# fanout limit of 8, as the netlist edit below wires it. Its wire loads an
+# A0 net whose timing was closed without it, often on a walk or command
+# path, so it counts three times the wire between new gates.
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
+    }
+    return $count
+}
+
+set tap_weight 3
 set tap_keys {}
 foreach entry $a1_nets {
-    if {[lindex $entry 1] eq "tap"} { dict set tap_keys [lindex $entry 0] 1 }
+    lassign $entry key kind
+    if {$kind ne "tap"} continue
+    set room [lmap pin [dict get $fixed $key] { expr {[loads [lindex $pin 2]] < 8 ? $pin : [continue]} }]
+    dict set tap_keys $key [expr {[llength $room] ? $room : [dict get $fixed $key]}]
 }
 # A move must leave the gate and every gate that shares a net with it in
 # reach.
 set neighbours {}
 for {set index 0} {$index < $gate_count} {incr index} {
+    if {[dict exists $repeaters $index]} continue
     set group [list $index]
     foreach key [dict get $gate_keys $index] {
         lappend group {*}[dict get $members $key]
     }
     dict set neighbours $index [lsort -integer -unique $group]
 }
+# A gate may move to a spare of its type that keeps it in reach of its
+# signals and each checked gate in reach of its neighbours. The cheapest such
+# spare below the limit wins, its cost a command given the trial placement
+# and the spare's location, from the first pool that has one. Each later
+# spare must beat the best so far by the margin.
+proc best_spare {mover checked cost_command limit pools {margin 0}} {
+    lassign [lindex $::a1_gates $mover] change instance name master pins
+    set needs_high [expr {[lsearch -exact $pins HIGH] >= 0}]
+    set best {}
+    set best_cost 1e18
+    foreach pool $pools {
+        foreach candidate [dict get $pool $master] {
+            lassign $candidate other other_group other_location
+            if {[dict exists $::used [$other getName]]} continue
+            if {$needs_high && ![dict exists $::tie_high $other_group]} continue
+            if {[signal_gap $mover $other_location] > $::reach} continue
+            set trial [dict replace $::placed $mover $other_location]
+            set cost [{*}$cost_command $trial $other_location]
+            if {$cost >= $limit} continue
+            set keeps_reach 1
+            foreach gate $checked {
+                if {[reach_gap $gate $trial] > $::reach} { set keeps_reach 0; break }
+            }
+            if {!$keeps_reach} continue
+            set limit [expr {$cost - $margin}]
+            set best_cost $cost
+            set best $candidate
+        }
+        if {[llength $best]} break
+    }
+    return [list $best_cost $best]
+}
+
+proc move_gate {index candidate} {
+    dict unset ::used [[lindex [dict get $::choice $index] 0] getName]
+    take_spare $index $candidate
+}
+
+proc refined_cost {index location trial spot} {
+    expr {[distance $spot $location] > $::search_radius ? 1e18 : [gate_cost $index $trial]}
+}
+
 set search_radius [expr {300 * $dbu}]
 for {set sweep 0} {$sweep < 10} {incr sweep} {
     set moves 0
     for {set index 0} {$index < $gate_count} {incr index} {
-        lassign [lindex $a1_gates $index] change instance name master pins
-        lassign [dict get $choice $index] inst group location
-        set needs_high [expr {[lsearch -exact $pins HIGH] >= 0}]
-        set best_cost [gate_cost $index $placed]
-        set best {}
-        foreach candidate [dict get $free $master] {
-            lassign $candidate other other_group other_location
-            if {[dict exists $used [$other getName]] || [distance $other_location $location] > $search_radius} continue
-            if {$needs_high && ![dict exists $tie_high $other_group]} continue
-            if {[signal_gap $index $other_location] > $reach} continue
-            set trial [dict replace $placed $index $other_location]
-            set keeps_reach 1
-            foreach neighbour [dict get $neighbours $index] {
-                if {[reach_gap $neighbour $trial] > $reach} { set keeps_reach 0; break }
-            }
-            if {!$keeps_reach} continue
-            set cost [gate_cost $index $trial]
-            if {$cost < $best_cost - $dbu} {
-                set best_cost $cost
-                set best $candidate
-            }
-        }
+        if {[dict exists $repeaters $index]} continue
+        set location [lindex [dict get $choice $index] 2]
+        set best [lindex [best_spare $index [dict get $neighbours $index] [list refined_cost $index $location] \
+            [expr {[gate_cost $index $placed] - $dbu}] [list $free] $dbu] 1]
         if {[llength $best]} {
-            dict unset used [$inst getName]
-            dict set used [[lindex $best 0] getName] 1
-            dict set placed $index [lindex $best 2]
-            dict set choice $index $best
+            move_gate $index $best
             incr moves
         }
     }
@@ -491,43 +563,134 @@ for {set sweep 0} {$sweep < 10} {incr sweep} {
 # A gate on new nets alone is placed before its neighbours are, so the
 # greedy choice can leave it out of their reach. Such a gate moves to the
 # spare that brings it and its neighbours in reach at the least wire cost.
+# A gate with no such spare, such as a flop where flops are sparse, draws
+# one of its neighbours to it instead.
+proc wire_cost {index trial spot} { gate_cost $index $trial }
+
+proc reach_move {mover index} {
+    best_spare $mover [lsort -integer -unique [concat [list $index] [dict get $::neighbours $mover]]] \
+        [list wire_cost $mover] 1e18 [list $::free $::covered_free]
+}
+
 for {set index 0} {$index < $gate_count} {incr index} {
-    if {[reach_gap $index $placed] <= $reach} continue
-    lassign [lindex $a1_gates $index] change instance name master pins
-    lassign [dict get $choice $index] inst group location
-    set needs_high [expr {[lsearch -exact $pins HIGH] >= 0}]
-    set best {}
-    set best_cost 1e18
-    foreach pool [list $free $covered_free] {
-        foreach candidate [expr {[dict exists $pool $master] ? [dict get $pool $master] : {}}] {
-            lassign $candidate other other_group other_location
-            if {[dict exists $used [$other getName]]} continue
-            if {$needs_high && ![dict exists $tie_high $other_group]} continue
-            set trial [dict replace $placed $index $other_location]
-            set keeps_reach 1
-            foreach neighbour [dict get $neighbours $index] {
-                if {[reach_gap $neighbour $trial] > $reach} { set keeps_reach 0; break }
-            }
-            if {!$keeps_reach} continue
-            set cost [gate_cost $index $trial]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $candidate
-            }
+    if {[dict exists $repeaters $index] || [reach_gap $index $placed] <= $reach} continue
+    set move [list $index {*}[reach_move $index $index]]
+    if {![llength [lindex $move 2]]} {
+        set move {}
+        foreach neighbour [dict get $neighbours $index] {
+            if {$neighbour == $index} continue
+            set trial [list $neighbour {*}[reach_move $neighbour $index]]
+            if {[llength [lindex $trial 2]] && (![llength $move] || [lindex $trial 1] < [lindex $move 1])} { set move $trial }
         }
-        if {[llength $best]} break
     }
-    if {![llength $best]} continue
-    dict unset used [$inst getName]
-    dict set used [[lindex $best 0] getName] 1
-    dict set placed $index [lindex $best 2]
-    dict set choice $index $best
-    utl::report "A1: $instance/$name moves to [[lindex $best 0] getName] to stay in reach"
+    if {![llength $move]} continue
+    lassign $move mover cost best
+    lassign [lindex $a1_gates $mover] change instance name master pins
+    move_gate $mover $best
+    utl::report "A1: $instance/$name moves to [[lindex $best 0] getName] to keep [lindex $a1_gates $index 2] in reach"
+}
+
+# ----------------------------------------------------------------------------
+# Repeater chains
+# ----------------------------------------------------------------------------
+# A chain runs from the gate that drives its first input to the gates on its
+# last output. Its path is the shortest route around the macros on a 10 um
+# grid, and the repeaters take the free spares nearest to the points that
+# split that path into equal parts.
+set grid [expr {10 * $dbu}]
+set die [$block getDieArea]
+set columns [expr {[$die dx] / $grid}]
+set grid_rows [expr {[$die dy] / $grid}]
+array set blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set column [expr {([$box xMin] - [$die xMin]) / $grid}]} {$column <= ([$box xMax] - [$die xMin]) / $grid} {incr column} {
+        for {set row [expr {([$box yMin] - [$die yMin]) / $grid}]} {$row <= ([$box yMax] - [$die yMin]) / $grid} {incr row} {
+            set x [expr {[$die xMin] + $column * $grid + $grid / 2}]
+            set y [expr {[$die yMin] + $row * $grid + $grid / 2}]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set blocked($column,$row) 1 }
+        }
+    }
+}
+
+proc grid_cell {point} {
+    list [expr {([lindex $point 0] - [$::die xMin]) / $::grid}] [expr {([lindex $point 1] - [$::die yMin]) / $::grid}]
+}
+
+proc grid_path {from to} {
+    lassign [grid_cell $from] column row
+    set goal [join [grid_cell $to] ,]
+    array set parent [list $column,$row start]
+    set queue [list [list $column $row]]
+    set head 0
+    while {$head < [llength $queue] && ![info exists parent($goal)]} {
+        lassign [lindex $queue $head] column row
+        incr head
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set next_column [expr {$column + $dx}]
+            set next_row [expr {$row + $dy}]
+            if {$next_column < 0 || $next_row < 0 || $next_column >= $::columns || $next_row >= $::grid_rows} continue
+            if {[info exists parent($next_column,$next_row)] || [info exists ::blocked($next_column,$next_row)]} continue
+            set parent($next_column,$next_row) $column,$row
+            lappend queue [list $next_column $next_row]
+        }
+    }
+    if {![info exists parent($goal)]} { utl::error FLW 913 "A1: no path around the macros for a repeater chain" }
+    set path {}
+    for {set cell $goal} {$cell ne "start"} {set cell $parent($cell)} {
+        lassign [split $cell ,] column row
+        set path [linsert $path 0 [list [expr {[$::die xMin] + $column * $::grid + $::grid / 2}] \
+            [expr {[$::die yMin] + $row * $::grid + $::grid / 2}]]]
+    }
+    return $path
+}
+
+proc key_driver {key} {
+    for {set index 0} {$index < $::gate_count} {incr index} {
+        foreach {pin pin_key} [lindex $::a1_gates $index 4] {
+            if {$pin in {X Y Q} && $pin_key eq $key} { return $index }
+        }
+    }
+    return {}
+}
+
+set repeater_gap {}
+dict for {first ends} $repeaters {
+    lassign $ends input output
+    if {[llength [key_driver $input]] && [dict exists $repeaters [key_driver $input]]} continue
+    set chain [list $first]
+    set last $output
+    while {1} {
+        set next [lmap {index ends} $repeaters { expr {[lindex $ends 0] eq $last ? $index : [continue]} }]
+        if {![llength $next]} break
+        lappend chain [lindex $next 0]
+        set last [lindex [dict get $repeaters [lindex $next 0]] 1]
+    }
+    set driver [key_driver $input]
+    set from [expr {[llength $driver] ? [dict get $placed $driver] : [dict get $start $input]}]
+    set to [median_point [lmap index [dict get $members $last] { dict get $placed $index }]]
+    set path [grid_path $from $to]
+    set steps [expr {[llength $path] - 1}]
+    set count [llength $chain]
+    set position 0
+    foreach index $chain {
+        incr position
+        lassign [lindex $a1_gates $index] change instance name master pins
+        set point [lindex $path [expr {round($position * $steps / double($count + 1))}]]
+        lassign [nearest_spare $master $point] best best_distance
+        if {![llength $best]} { utl::error FLW 904 "A1: no free $master for repeater $instance/$name" }
+        take_spare $index [list {*}$best $best_distance]
+        dict set repeater_gap $index $best_distance
+    }
+    utl::report [format "A1: %d repeaters on a path of %.0f um from %s" $count [um [expr {$steps * $grid}]] \
+        [join [lmap index $chain { lindex $a1_gates $index 2 }] {, }]]
 }
 
 # ----------------------------------------------------------------------------
 # Spare report and limits
 # ----------------------------------------------------------------------------
+# A repeater's distance is from its point on the path.
 set handle [open $reports/6_0_a1_spares.rpt w]
 puts $handle [format "%-6s  %-28s  %-16s  %-32s  %8s  %s" change gate master spare reach location]
 set far {}
@@ -535,7 +698,7 @@ set used_count {}
 for {set index 0} {$index < $gate_count} {incr index} {
     lassign [lindex $a1_gates $index] change instance name master pins
     lassign [dict get $choice $index] inst group location
-    set reach_gap [reach_gap $index $placed]
+    set reach_gap [expr {[dict exists $repeater_gap $index] ? [dict get $repeater_gap $index] : [reach_gap $index $placed]}]
     if {$reach_gap > $reach} { lappend far "$instance/$name ([$inst getName], [format %.1f [um $reach_gap]] um)" }
     dict incr used_count "$change [expr {[[$inst getMaster] isSequential] ? {flop} : {gate}}]"
     puts $handle [format "%-6s  %-28s  %-16s  %-32s  %5.1f um  (%.2f %.2f)" $change $instance/$name $master \
@@ -582,15 +745,7 @@ proc free_net {net} {
 }
 
 # A tap takes the branch of its signal nearest to the spare that still has
-# room under the Liberty fanout limit of 8.
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
-    }
-    return $count
-}
-
+# room.
 proc tap_net {key location} {
     foreach point [lsort -real -index 0 [lmap point [dict get $::fixed $key] { list [distance $point $location] {*}$point }]] {
         set net [lindex $point 3]
@@ -685,10 +840,83 @@ global_route -end_incremental
 # Detailed route on the signal layers
 # ----------------------------------------------------------------------------
 # The router keeps to the layers of set_routing_layers (FASTROUTE_TCL), with
-# Metal1 for pin access only. Its search and repair may move neighbours of
-# the touched nets, and of any violation that A0 leaves, which make a1-check
-# then reports. Holding every other net as special wires made it stop on
-# covered spare pins, and then crash writing pin access.
+# Metal1 for pin access only. Its search and repair rips up the neighbours of
+# a violation unless their wiring is fixed, so every net that keeps its A0
+# wires is marked FIXED for the route and ROUTED again after it. The wire
+# type sits in each path of the encoded wire, so the wire is written anew.
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    set ::wire_opcode([set ::odb::dbWireDecoder_$name]) $name
+}
+set ::wire_decoder [odb::new_dbWireDecoder]
+set ::wire_encoder [odb::new_dbWireEncoder]
+
+proc wire_rule {} {
+    if {[$::wire_decoder peek] != $::odb::dbWireDecoder_RULE} { return {} }
+    $::wire_decoder next
+    return [list [$::wire_decoder getRule]]
+}
+
+# The decoder gives a patch rectangle's offsets only through references, so
+# they are read from the wire's own data after the RECT opcode.
+proc wire_rect {wire index} {
+    set offsets {}
+    for {set item 0} {$item < 4} {incr item} {
+        set opcode [expr {[$wire getOpcode [expr {$index + $item}]] & 31}]
+        if {$opcode != ($item ? 11 : 14)} { utl::error FLW 912 "A1: patch rectangle of [[$wire getNet] getName] not read" }
+        lappend offsets [$wire getData [expr {$index + $item}]]
+    }
+    return $offsets
+}
+
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    set decoder $::wire_decoder
+    set ops {}
+    $decoder begin $wire
+    while {1} {
+        set op $::wire_opcode([$decoder next])
+        switch $op {
+            END_DECODE { break }
+            PATH       { lappend ops [list PATH [$decoder getLayer] {*}[wire_rule]] }
+            JUNCTION   { lappend ops [list JUNCTION [$decoder getJunctionValue] {*}[wire_rule]] }
+            POINT      { lappend ops [list POINT [$decoder getJunctionId] {*}[$decoder getPoint]] }
+            POINT_EXT  { lappend ops [list POINT_EXT [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+            VIA        { lappend ops [list VIA [$decoder getJunctionId] [$decoder getVia]] }
+            TECH_VIA   { lappend ops [list TECH_VIA [$decoder getJunctionId] [$decoder getTechVia]] }
+            RECT       { lappend ops [list RECT {*}[wire_rect $wire [$decoder getJunctionId]]] }
+            ITERM      { lappend ops [list ITERM [$decoder getITerm]] }
+            BTERM      { lappend ops [list BTERM [$decoder getBTerm]] }
+            default    { utl::error FLW 911 "A1: wire of [$net getName] holds $op, which is not copied" }
+        }
+    }
+    set encoder $::wire_encoder
+    set junction {}
+    $encoder begin $wire
+    foreach item $ops {
+        set args [lassign $item op]
+        switch $op {
+            PATH      { $encoder newPath [lindex $args 0] $type {*}[lrange $args 1 end] }
+            JUNCTION  { $encoder newPath [dict get $junction [lindex $args 0]] $type {*}[lrange $args 1 end] }
+            POINT     { dict set junction [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+            POINT_EXT { dict set junction [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+            VIA       { dict set junction [lindex $args 0] [$encoder addVia [lindex $args 1]] }
+            TECH_VIA  { dict set junction [lindex $args 0] [$encoder addTechVia [lindex $args 1]] }
+            RECT      { $encoder addRect {*}$args }
+            ITERM     { $encoder addITerm {*}$args }
+            BTERM     { $encoder addBTerm {*}$args }
+        }
+    }
+    $encoder end
+}
+
+set frozen {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set_wire_type $net FIXED
+    lappend frozen $net
+}
+utl::report "A1: [llength $frozen] nets held as fixed wiring"
+
 proc route {report} {
     detailed_route -output_drc $report -droute_end_iter $::env(A1_ROUTE_ITERATIONS) -verbose 1
     set handle [open $report]
@@ -704,7 +932,63 @@ utl::report "A1: $drc_count routing violations"
 # Antennas
 # ----------------------------------------------------------------------------
 # A rerouted net that now breaks the rule takes a free spare diode beside
-# each failing gate that has none within 20 um, and is routed again.
+# each failing gate that has none within 20 um, and is routed again. A net
+# with no diode in reach is shortened instead. Its driver, when it is a gate
+# of the change, moves to the uncovered free spare of its type nearest to
+# the failing gate that keeps it and its neighbours in reach, and the spare
+# it leaves goes back to its ties. A covered spare is not taken here: on one
+# (run-24) the router left the group's tie nets open and the new output too
+# close to the covering wire.
+proc target_distance {target trial spot} { distance $spot $target }
+
+proc move_driver {net gate_name} {
+    set target [centre [$::block findInst $gate_name]]
+    set index {}
+    dict for {candidate_index entry} $::choice {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set index $candidate_index }
+        }
+    }
+    if {![llength $index] || [dict exists $::repeaters $index]} { return {} }
+    lassign [lindex $::a1_gates $index] change instance name master pins
+    lassign [dict get $::choice $index] old old_group old_location
+    if {[[$old getMaster] isSequential]} { return {} }
+    set best [lindex [best_spare $index [dict get $::neighbours $index] [list target_distance $target] \
+        [distance $old_location $target] [list $::free]] 1]
+    if {![llength $best]} { return {} }
+
+    lassign $best new new_group new_location
+    set start [llength $::touched]
+    $old setDoNotTouch 0
+    $new setDoNotTouch 0
+    foreach iterm [$old getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+        set new_iterm [$new findITerm [[$iterm getMTerm] getName]]
+        if {$pin_net eq [dict get $::tie_high $old_group]} {
+            connect $new_iterm [dict get $::tie_high $new_group]
+        } else {
+            connect $new_iterm $pin_net
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend ::touched $pin_net
+            $iterm disconnect
+        } else {
+            connect $iterm [dict get $::tie_low $old_group]
+        }
+    }
+    $old setDoNotTouch 1
+    $new setDoNotTouch 1
+    move_gate $index $best
+    set report [format "%-6s  %-28s  moves from %s to %s, %.1f um from %s, for the antenna rule" \
+        $change $instance/$name [$old getName] [$new getName] [um [distance $new_location $target]] $gate_name]
+    set handle [open $::reports/6_0_a1_spares.rpt a]
+    puts $handle $report
+    close $handle
+    utl::report "A1: $report"
+    return [lsort -unique [lrange $::touched $start end]]
+}
+
 proc antenna_nets {report} {
     set found {}
     set handle [open $report]
@@ -748,8 +1032,13 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$guarded} continue
             set diode [lindex [lsort -real -index 1 [lmap inst $diodes { list $inst [gap [list [centre $inst]] $gate] }]] 0]
             if {![llength $diode] || [lindex $diode 1] > $reach} {
-                dict set unrepaired "$net_name at $inst_name" 1
-                continue
+                set moved [move_driver $net $inst_name]
+                if {![llength $moved]} {
+                    dict set unrepaired "$net_name at $inst_name" 1
+                    continue
+                }
+                foreach moved_net $moved { dict set repaired [$moved_net getName] $moved_net }
+                break
             }
             set diode [lindex $diode 0]
             set diodes [lsearch -all -inline -not -exact $diodes $diode]
@@ -779,6 +1068,10 @@ set new_antennas [lmap net_name [dict keys $a1_antennas] { expr {[dict exists $a
 utl::report "A1: antenna violations on [dict size $a1_antennas] nets, [llength $new_antennas] of them new (A0 [dict size $a0_antenna_nets])"
 if {[llength $new_antennas]} {
     utl::warn FLW 909 "A1: new antenna violations on [join $new_antennas {, }]; no free spare diode within reach of [join [dict keys $unrepaired] {, }]"
+}
+
+foreach net $frozen {
+    if {[$net getWire] ne "NULL"} { set_wire_type $net ROUTED }
 }
 
 set touched [lsort -unique $touched]
