@@ -31,10 +31,12 @@ Clock         Rate      Relation
 The port budgets are counted from the mean arrival of each clock at the
 slice's port registers, so the chip's clock tree must balance the slice's
 insertion delay, which the hand-off timing views give. The views of the
-release run (run-23, commit 110858b, ``clock_insertion.txt`` beside the
+release run (run-25, commit 4dd0a8a, ``clock_insertion.txt`` beside the
 views) give the figures below, in ns, from the clock pin to the clocked
 pins; the register mean is the rising edge's mean arrival at the flops.
-Stepping A1 keeps A0's tree, and its views are written the same way.
+Stepping A1 keeps A0's tree, and its views are written the same way. Its
+new loads move ``core_clk``'s register mean by 4 to 6 ps (2.396 ns slow,
+1.518 ns typical, 1.026 ns fast) and its extremes by at most 4 ps.
 
 ======  ============  =============  =============  =============
 Corner  Clock         min (rise)     max (rise)     register mean
@@ -199,20 +201,20 @@ results.
 9. What is not yet closed
 =========================
 
-Stepping A0 is signed off in the release run of release 1.0 (run-23,
-commit 110858b). Stepping A1 is not, for the reasons listed below, each
-with its figure in ``signoff/pending`` and in the run's record. A chip that
-takes A1 as it stands would see them as listed.
+Stepping A0 is signed off in the release run of release 1.1 (run-25,
+commit 4dd0a8a). Stepping A1 passes every sign-off check in that run but
+one, listed below with its figure in ``signoff/pending`` and in the run's
+record. A chip that takes A1 as it stands would see it as listed.
 
-* Setup at the slow corner: -3.648 ns into the flop of the ``STATUS`` bit 16
-  change, so the sticky parity bit may miss a label parity error at
-  125 MHz; four counter bits of the command engine miss by up to 19 ps.
-* Slew and load on the same two nets, over the Liberty limits.
-* Three nets over the antenna rule, with no spare diode in reach.
-* 21 nets that the change did not touch were rerouted, one of them a clock
-  net; the A1 views carry their new parasitics, and A1's clock insertion is
-  up to 5 ps later than A0's.
+* One net of the ``STATUS`` bit 16 change, the inverted synchronous reset
+  of its sticky bit (``u_cmd_core/a1_run``), is over the antenna rule on
+  Metal3 (ratio 234.50 against 200) at a spare nor2b input. No spare diode
+  lies within reach and a metal-only change can add none. The risk is gate
+  damage at that input during manufacture.
+
+The setup margin of A1 is +0.012 ns at the slow corner, on a command
+engine path that the change loads (A0: +0.078 ns on the walk).
 
 The walk change (change 1) meets timing: the worst walk hop of A1 has
-+0.481 ns at the slow corner on the flow's extraction, beside A0's
++0.496 ns at the slow corner on the flow's extraction (run-25), beside A0's
 +0.465 ns.

@@ -38,6 +38,7 @@ run-21    bf0f1ff     GDS, path read [12]      -0.180    -0.180    --       0   
 run-22    d57f127     whole sign-off           +0.078    0.000     +0.025   0           0        577,180
 run-23    110858b     release run [13]         +0.078    0.000     +0.025   0           0        577,182
 run-24    4dd0a8a     A1 layout trials [14]    +0.012    0.000     +0.027   --          --       577,182
+run-25    4dd0a8a     release run [15]         +0.078    0.000     +0.025   0           0        577,182
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -78,6 +79,10 @@ setup -3.648 ns and hold +0.025 ns (``run-23.rst``).
 [14] Stepping A1 only, three layouts on the working tree that became
 4dd0a8a; figures of the last, from sign-off items run alone. DRC was run on
 the first only (0 markers).
+
+[15] Both steppings from an empty ``build/``; figures of A0. A1 gave setup
++0.012 ns, hold +0.027 ns, 0 DRC markers and one antenna net open
+(``run-25.rst``).
 
 Run-04 figures come from the flow's own extraction, which missed the
 parasitics of 106 nets made by the flow's scripts (their names clashed with

@@ -23,11 +23,11 @@ deming_lpm-a1,core_area_um2,2.33619e+06
 deming_lpm-a1,die_area_um2,2.40319e+06
 deming_lpm-a1,excepted_endpoints,1618
 deming_lpm-a1,exceptions,16
-deming_lpm-a1,hold_slack_ns,0.025103
+deming_lpm-a1,hold_slack_ns,0.027392
 deming_lpm-a1,max_delays_ns,8
 deming_lpm-a1,period_ns,8
-deming_lpm-a1,power_mw,23.9044
-deming_lpm-a1,setup_slack_ns,-3.64752
+deming_lpm-a1,power_mw,23.9089
+deming_lpm-a1,setup_slack_ns,0.012373
 deming_lpm-a1,synth_cells,20101
 deming_lpm-a1,timed_endpoints,18749
-deming_lpm-a1,wire_length_um,2.35525e+06
+deming_lpm-a1,wire_length_um,2.35387e+06
