@@ -35,7 +35,7 @@ release run (run-25, commit 4dd0a8a, ``clock_insertion.txt`` beside the
 views) give the figures below, in ns, from the clock pin to the clocked
 pins; the register mean is the rising edge's mean arrival at the flops.
 Stepping A1 keeps A0's tree, and its views are written the same way. Its
-new loads move ``core_clk``'s register mean by 4 to 6 ps (2.396 ns slow,
+new loads move ``core_clk``'s register mean by 3 to 6 ps (2.396 ns slow,
 1.518 ns typical, 1.026 ns fast) and its extremes by at most 4 ps.
 
 ======  ============  =============  =============  =============

@@ -798,7 +798,7 @@ gains one nor2b and uses part of the 1 ns kept for it (section 9).
 Change 2 takes 18 gates and the flop. The label parity error and the
 ``STATUS`` write strobe are in channel 1 and the ``STATUS`` read data in
 channel 2, so one of its signals must cross rows B and C through a lane,
-about 2.3 mm. The flop and its next-state gates stand in channel 1, where the
+about 2.1 mm. The flop and its next-state gates stand in channel 1, where the
 strobe arrives late in the cycle and passes only two gates, and three spare
 and3 gates with their inputs joined repeat the flop's output on its way to
 the read data.
