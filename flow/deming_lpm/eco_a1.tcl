@@ -658,7 +658,8 @@ proc key_driver {key} {
 set repeater_gap {}
 dict for {first ends} $repeaters {
     lassign $ends input output
-    if {[llength [key_driver $input]] && [dict exists $repeaters [key_driver $input]]} continue
+    set driver [key_driver $input]
+    if {[llength $driver] && [dict exists $repeaters $driver]} continue
     set chain [list $first]
     set last $output
     while {1} {
@@ -667,7 +668,6 @@ dict for {first ends} $repeaters {
         lappend chain [lindex $next 0]
         set last [lindex [dict get $repeaters [lindex $next 0]] 1]
     }
-    set driver [key_driver $input]
     set from [expr {[llength $driver] ? [dict get $placed $driver] : [dict get $start $input]}]
     set to [median_point [lmap index [dict get $members $last] { dict get $placed $index }]]
     set path [grid_path $from $to]
@@ -943,11 +943,11 @@ proc target_distance {target trial spot} { distance $spot $target }
 
 proc move_driver {net gate_name} {
     set target [centre [$::block findInst $gate_name]]
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} { return {} }
     set index {}
     dict for {candidate_index entry} $::choice {
-        foreach iterm [[lindex $entry 0] getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set index $candidate_index }
-        }
+        if {[lindex $entry 0] eq [$driver getInst]} { set index $candidate_index }
     }
     if {![llength $index] || [dict exists $::repeaters $index]} { return {} }
     lassign [lindex $::a1_gates $index] change instance name master pins
