@@ -238,7 +238,7 @@ time. An access to an address not listed below completes with
 =======  ==================  ====  ==========================================
 Offset   Name                Side  Access
 =======  ==================  ====  ==========================================
-0x000    ``ID``              APB   RO, 0x4C50_4D01
+0x000    ``ID``              APB   RO, 0x4C50_4D01 in A0, 0x4C50_4D11 in A1
 0x004    ``TABLE_DATA_LO``   APB   RW, table word bits 31:0
 0x008    ``TABLE_DATA_HI``   APB   RW, table word bits 63:32
 0x00C    ``TABLE_CMD``       APB   RW, a write starts a table command
@@ -252,6 +252,18 @@ Offset   Name                Side  Access
 ...      ...                       one a table in the order of section 3.3
 0x140    ``PARITY_COUNT8``   core  RO, next-hop table errors; a write clears one
 =======  ==================  ====  ==========================================
+
+The ``ID`` register holds the fields below. Software tells the steppings
+apart by ``stepping``, since A1 adds ``STATUS`` bit 16 and ends a walk at a
+``child_base`` of 511 (section 2.3).
+
+=======  ==============  ==================================================
+Bits     Field           Value
+=======  ==============  ==================================================
+3:0      ``version``     1
+7:4      ``stepping``    0 in stepping A0, 1 in stepping A1
+31:8     ``block``       0x4C504D
+=======  ==============  ==================================================
 
 The ``TABLE_CMD`` register holds the fields below. Its read returns the last
 value written. It has no reset.

@@ -771,7 +771,8 @@ place.
 ===============
 
 Stepping A1 changes the A0 routed database in metal only, with A0's spare
-cells. Its two changes are listed below.
+cells. Its three changes are listed below. The third lets software tell the
+steppings apart, since the first two change what it sees.
 
 =====  =========================================  ===========================
 No.    Change and implementation                  Budget
@@ -789,6 +790,11 @@ No.    Change and implementation                  Budget
        existing label parity error net and the
        ``STATUS`` write strobe and joins the
        status read data.
+3      ``ID`` reads 0x4C50_4D11, with             30 gates
+       ``stepping`` (bits 7:4) at 1. Three
+       spare gates decode a local read of
+       offset 0x000 from A0's address decode
+       and set APB read data bit 4.
 =====  =========================================  ===========================
 
 Change 1 lands on the one-cycle walk path. The decode runs from the
@@ -801,7 +807,17 @@ channel 2, so one of its signals must cross rows B and C through a lane,
 about 2.1 mm. The flop and its next-state gates stand in channel 1, where the
 strobe arrives late in the cycle and passes only two gates, and three spare
 and3 gates with their inputs joined repeat the flop's output on its way to
-the read data.
+the read data. The inverted core reset that enables the hold term is driven
+from a group with a tie-high cell about 330 um away. A fourth repeater, a
+spare and4 with its inputs joined 6.5 um from the hold gate, ends that wire
+on four gate inputs, which keeps it under the antenna ratio.
+
+Change 3 takes three gates. A0's synthesis folds the ``ID`` constant into
+the APB read data logic, so no net carries the ``ID`` select alone. Read
+data bit 4 is an o21ai whose third input carries the core read term. A nor2b
+on that input sets the bit for a local read at offset 0x000, decoded by an
+and3 and a nor2b from the local read enable and the offset decode of A0
+(``_0268_``, ``_0238_``, ``_0228_`` and ``_0276_`` in the A0 netlist).
 
 The A0 design carries three hooks for these changes. The slot's child bit and
 leaf bit are single named nets (``slot_child``, ``slot_leaf``) that feed all

@@ -13,8 +13,8 @@ describe A0 and the A0 database can be rebuilt from them.
 1. Changes
 ==========
 
-The patch holds the two changes of the Deming-LPM Interface Specification,
-sections 2.3 and 3.2, listed below.
+The patch holds the three changes of the Deming-LPM Interface
+Specification, sections 2.3 and 3.2, listed below.
 
 ======  ==========================================  ====================  ==========
 Change  Function                                    File                  Budget
@@ -23,14 +23,16 @@ Change  Function                                    File                  Budget
         the walk at next hop ``leaf_base``
 2       ``STATUS`` bit 16 records a label-table     ``lpm_cmd_core``      30 cells
         parity error until a write of 1 clears it
+3       ``ID`` reads 0x4C50_4D11, with              ``lpm_apb_if``        30 cells
+        ``stepping`` at 1
 ======  ==========================================  ====================  ==========
 
 Change 1 decodes the all-ones base from the node word's read register and
 turns ``slot_child`` and ``slot_leaf`` off, so every slot takes the path of an
 empty slot to the node's default. Change 2 adds one flop, set by the label
 parity error pulse and cleared by the ``STATUS`` write strobe with data bit
-16, and joins it into the ``STATUS`` read data. The ``ID`` value is the same in
-both steppings.
+16, and joins it into the ``STATUS`` read data. Change 3 sets ``ID`` bit 4,
+the stepping field, so that software can tell the steppings apart.
 
 2. Applying the patch
 =====================
@@ -57,6 +59,9 @@ Net                     Held in A0 by
 ``g_child.slot_child``  keep attribute; its only load is the walking flag
 ``node_word[40:32]``    read register outputs with spare fanout
 ``status_write``        keep attribute in ``lpm_cmd_core``
+``_0399_`` and the      nets of A0's APB read data logic (local read enable,
+offset decode           offset decode, the core read term of bit 4), present
+                        in the flow's synthesis and in the routed netlist
 ======================  ======================================================
 
 A kept net is not enough on its own, because synthesis removes any gate
@@ -68,14 +73,16 @@ it. The proof of section 4 finds such a case.
 4. Gate count
 =============
 
-``count_a1_gates.sh`` synthesizes both steppings to the kit cells with Yosys
-(``read_slang``, hierarchy kept). It then places the A1 gates on the A0
-netlist at the hooks (``a1_netlist.py``), and proves every changed module
-equal to its A1 synthesis, with registers matched by name and cut. The script
-prints the cells added per instance next to the difference of a full
-resynthesis, which restructures the touched modules and is given for
+``count_a1_gates.sh`` reads the flow's synthesis of both steppings
+(``make synth a1-synth``, hierarchy kept), since the ECO places its gates on
+that A0 netlist and change 3 names nets that only it holds. It places the A1
+gates on the A0 netlist at the hooks (``a1_netlist.py``), and proves every
+changed module equal to its A1 synthesis, with registers matched by name and
+cut. The script prints the cells added per instance next to the difference of
+the A1 synthesis, which restructures the touched modules and is given for
 reference only. It fails when a change exceeds its budget, a hook is missing
-or a proof fails.
+or a proof fails. Placing the gates without the complement rule below left
+walk 6 unequal to its A1 synthesis, and the proof failed on it.
 
 The cells that the changes take from the spare groups are listed below.
 
@@ -84,17 +91,21 @@ Change  Instance         Cells                                        Count
 ======  ===============  ===========================================  =====
 1       each of walks    2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
         1 to 5
-1       walk 6           2 ``and4``, 1 ``and3``, 1 ``nor2b``          4
+1       walk 6           2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
 2       command core     next state: 1 ``and3``, 5 ``nor2b``;         19
                          repeaters: 3 ``and3``; read data: 1
                          ``and3``, 8 ``nor2b``; one flop
+3       APB interface    1 ``and3``, 2 ``nor2b``                      3
 ======  ===============  ===========================================  =====
 
 Walk 6 needs no ``nor2b`` for the child bit, because the last level ignores
-the child map. Change 1 takes 29 cells and change 2 takes 19, against 30
-each. In the routed A0 netlist, part of walk 6's ``slot_leaf`` loads take
-the net's complement, so the layout adds one ``nor2b`` that drives them and
-change 1 takes 30 spare cells there.
+the child map. In the A0 netlist part of walk 6's ``slot_leaf`` loads take
+the net's complement from the input of the inverter that drives it, so
+those loads move to one more ``nor2b`` that inverts the forced net. Change 1
+takes 30 cells, change 2 takes 19 and change 3 takes 3, against 30 each.
+The layout adds to change 2 the repeater that the antenna repair places
+beside the hold gate (Deming-LPM Specification, section 10), which
+``count_a1_gates.sh`` does not count.
 
 The next-state gates of change 2 take the ``STATUS`` write strobe through two
 gates only, because the strobe is the latest of their inputs. The flop and

@@ -97,3 +97,14 @@
      end
    end
  
+--- a/rtl/lpm_apb_if.sv
++++ b/rtl/lpm_apb_if.sv
+@@ -33,7 +33,7 @@
+   input  logic        core_in_reset
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4C50_4D01;
++  localparam logic [31:0] ID_VALUE = 32'h4C50_4D11;
+ 
+   // Reset of the core seen at the start of an access for this many cycles
+   // ends it with an error. A shorter wait would fail an access made in the

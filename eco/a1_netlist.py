@@ -53,9 +53,21 @@ def redrive(body, net, new_net):
     return pattern.sub(lambda match: f".{match.group(1)}({new_net})", body)
 
 
+# The flow's netlist splits buses into escaped one-bit names (\reg_index[0] ),
+# so a net is referred to in the form that the module uses.
+def reference(body, net):
+    escaped = f"\\{net} "
+    if net != HIGH and escaped in body:
+        return escaped
+    return identifier(net)
+
+
 def require(body, net):
-    if not re.search(r"[(\s]" + re.escape(net) + r"[\s\[;)]", body):
-        sys.exit(f"tap {net.strip()}: not in the A0 netlist")
+    if f"\\{net} " in body:
+        return
+    base = identifier(net).split("[")[0]
+    if not re.search(r"[(\s]" + re.escape(base) + r"[\s\[;)]", body):
+        sys.exit(f"tap {net}: not in the A0 netlist")
 
 
 # ============================================================================
@@ -144,10 +156,30 @@ def label_parity_gates():
     return gates, takeovers
 
 
+# ID bit 4 reads 1 in A1. The APB read data bit is an o21ai whose B1 input
+# carries the core read term (_0399_), so a nor2b on that input sets the bit
+# for a local read at offset 0x000. The decode reuses A0's nets: _0268_ is
+# the local read enable, _0228_ is apb_paddr[2] inverted, _0238_ is low only
+# for apb_paddr[3] high with apb_paddr[5] low, and _0276_ is low only when
+# every other offset bit is 0.
+def stepping_gates():
+    gates = [
+        ("sg13g2_and3_1", "a1_id_local",
+         [("A", "_0268_"), ("B", "_0238_"), ("C", "_0228_"), ("X", "a1_id_local")]),
+        ("sg13g2_nor2b_1", "a1_id_read",
+         [("A", "_0276_"), ("B_N", "a1_id_local"), ("Y", "a1_id_read")]),
+        ("sg13g2_nor2b_1", "a1_id_stepping",
+         [("A", "a1_id_read"), ("B_N", "a1_core_read_4_n"), ("Y", "_0399_")]),
+    ]
+    takeovers = [("_0399_", "a1_core_read_4_n", None)]
+    return gates, takeovers
+
+
 def changes():
     for level in range(1, 7):
         yield 1, f"u_walk{level}", *walk_gates(level)
     yield 2, "u_cmd_core", *label_parity_gates()
+    yield 3, "u_apb_if", *stepping_gates()
 
 
 def outputs(pins):
@@ -164,31 +196,74 @@ def identifier(net):
     return f"\\{net} "
 
 
+def instance_pins(match):
+    return dict(PIN.match(line.strip().rstrip(",")).groups() for line in match.group(3).split("\n"))
+
+
 def flop_pin(body, q_net, pin):
+    q_reference = reference(body, q_net)
     for match in INSTANCE.finditer(body):
-        pins = dict(PIN.match(line.strip().rstrip(",")).groups() for line in match.group(3).split("\n"))
-        if pins.get("Q") == q_net:
+        pins = instance_pins(match)
+        if pins.get("Q") == q_reference:
             return match, pins[pin]
     sys.exit(f"tap {q_net}: no flop in the A0 netlist")
 
 
+# As in the gate list below: when an inverter drives a forced net, its input
+# feeds other gates as the net's complement, and those loads move to an
+# inverted copy of the forced net.
+def move_complement(body, map_reference, complement):
+    source = None
+    for match in INSTANCE.finditer(body):
+        pins = instance_pins(match)
+        if match.group(1).strip().startswith("sg13g2_inv_") and pins.get("Y") == map_reference:
+            source, inverter = pins["A"], match.group(2).strip()
+    if source is None:
+        return body, False
+    pieces = []
+    last = 0
+    moved = 0
+    for match in INSTANCE.finditer(body):
+        pins = instance_pins(match)
+        if match.group(2).strip() == inverter or source not in pins.values():
+            continue
+        if match.group(1).startswith("\\"):
+            sys.exit(f"complement of {map_reference.strip()}: {source.strip()} enters a sub-module")
+        block = match.group(0)
+        for pin, net in pins.items():
+            if net == source and pin not in ("X", "Y", "Q"):
+                block = block.replace(f".{pin}({source})", f".{pin}({complement})")
+                moved += 1
+        pieces += [body[last:match.start()], block]
+        last = match.end()
+    pieces.append(body[last:])
+    return "".join(pieces), moved > 0
+
+
 def place_change(body, gates, takeovers):
+    gates = list(gates)
     produced = {net for _, _, pins in gates for net in outputs(pins)}
     maps = {map_net for _, map_net, _ in takeovers}
     for _, _, pins in gates:
         for pin, net in pins:
             if net != HIGH and net not in produced and net not in maps:
-                require(body, identifier(net).split("[")[0])
+                require(body, net)
 
     rename = {}
     wires = {identifier(net) for net in produced}
+    name_of = {net: name for _, name, pins in gates for net in outputs(pins)}
     for net, map_net, load in takeovers:
         if load is None:
-            body = redrive(body, identifier(net), identifier(map_net))
+            body = redrive(body, reference(body, net), identifier(map_net))
             wires.add(identifier(map_net))
+            body, moved = move_complement(body, identifier(map_net), identifier(f"{net}_n"))
+            if moved:
+                gates.append(("sg13g2_nor2b_1", f"{name_of[net]}_n", [("A", net), ("B_N", HIGH), ("Y", f"{net}_n")]))
+                produced.add(f"{net}_n")
+                wires.add(identifier(f"{net}_n"))
         else:
             match, old = flop_pin(body, *load)
-            block = match.group(0).replace(f".{load[1]}({old})", f".{load[1]}({identifier(net)})")
+            block = match.group(0).replace(f".{load[1]}({old})", f".{load[1]}({reference(body, net)})")
             body = body[:match.start()] + block + body[match.end():]
             rename[map_net] = old
     wires -= {identifier(net) for net, _, load in takeovers if load is None}
@@ -199,7 +274,8 @@ def place_change(body, gates, takeovers):
         if master == FLOP:
             master = "sg13g2_dfrbpq_1"
             flops += 1
-        cells.append(cell(master, name, [(pin, rename.get(net, identifier(net))) for pin, net in pins]))
+        cells.append(cell(master, name, [(pin, rename.get(net, identifier(net) if net in produced or net in maps
+                                                          else reference(body, net))) for pin, net in pins]))
     return add_cells(add_wires(body, sorted(wires)), cells), len(cells) - flops, flops
 
 

@@ -13,34 +13,30 @@ lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 budget=30
 
 # ============================================================================
-# Source trees
+# Netlists of both steppings, hierarchy kept
 # ============================================================================
 
+# The ECO places its gates on the flow's A0 synthesis, and the gate list
+# names some of its nets, so the count and the proofs read the flow's
+# netlists of both steppings (make synth a1-synth).
+results=$root/build/flow/results/ihp-sg13g2/deming_lpm
 rm -rf "$work"
 mkdir -p "$work/a0" "$work/a1"
-cp -r "$root/rtl" "$work/a0/"
-cp -r "$root/rtl" "$work/a1/"
-patch -p1 -s -d "$work/a1" < "$root/eco/a1.patch"
-
-# ============================================================================
-# Synthesis of both steppings to kit cells, hierarchy kept
-# ============================================================================
-
 for tree in a0 a1; do
-  cat > "$work/$tree/synth.ys" <<YS
+  variant=base
+  [ "$tree" = a1 ] && variant=a1
+  netlist=$results/$variant/1_2_yosys.v
+  [ -f "$netlist" ] || { echo "missing $netlist: run make synth a1-synth first"; exit 1; }
+  cat > "$work/$tree/read.ys" <<YS
 read_liberty -lib $lib
 read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_slang $(ls "$work/$tree"/rtl/*.sv | tr '\n' ' ') --top deming_lpm --ignore-assertions --keep-hierarchy
-synth -top deming_lpm
-dfflibmap -liberty $lib
-abc -liberty $lib
-opt_clean -purge
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+read_verilog $netlist
+hierarchy -top deming_lpm
 tee -q -o $work/$tree/stat.json stat -json
 write_verilog -noattr $work/$tree/netlist.v
 YS
-  yosys -q -l "$work/$tree/synth.log" "$work/$tree/synth.ys" > /dev/null
+  yosys -q -l "$work/$tree/read.log" "$work/$tree/read.ys" > /dev/null
 done
 
 # ============================================================================
@@ -48,8 +44,8 @@ done
 # ============================================================================
 
 # A metal-only change keeps every A0 gate, so the count is taken from the
-# A0 netlist with the new gates wired onto its nets. A full resynthesis of
-# A1 restructures the touched modules and is printed for reference only.
+# A0 netlist with the new gates wired onto its nets. The A1 synthesis
+# restructures the touched modules and is printed for reference only.
 python3 "$root/eco/a1_netlist.py" place "$work/a0/netlist.v" "$work/eco.v" "$work/counts.json"
 
 # ============================================================================
@@ -57,7 +53,7 @@ python3 "$root/eco/a1_netlist.py" place "$work/a0/netlist.v" "$work/eco.v" "$wor
 # ============================================================================
 
 # Registers are matched by name and cut, so each proof is combinational.
-for instance in u_walk1 u_walk2 u_walk3 u_walk4 u_walk5 u_walk6 u_cmd_core; do
+for instance in u_walk1 u_walk2 u_walk3 u_walk4 u_walk5 u_walk6 u_cmd_core u_apb_if; do
   mkdir -p "$work/proof/$instance"
   python3 "$root/eco/a1_netlist.py" cut "$work/a1/netlist.v" ".$instance" gold "$work/proof/$instance/gold.v"
   python3 "$root/eco/a1_netlist.py" cut "$work/eco.v" ".$instance" gate "$work/proof/$instance/gate.v"
@@ -100,7 +96,7 @@ a1 = cells("a1")
 failed = False
 
 print(f"{'change':<8}{'instance':<12}{'gates':>6}{'flops':>6}{'resynth':>9}  proof")
-for change in (1, 2):
+for change in (1, 2, 3):
     gates = 0
     flops = 0
     for instance, (number, added, added_flops) in counts.items():

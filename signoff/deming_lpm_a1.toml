@@ -97,12 +97,16 @@ except = [
     "u_walk6._505_", "u_walk6._511_", "u_walk6._516_", "u_walk6._525_", "u_walk6._531_", "u_walk6._532_",
     # Read data register of STATUS bit 16
     "u_cmd_core.cmd_rdata[16]$_DFF_P_",
+    # APB read data bit 4, whose core read term now passes the stepping nor2b
+    "u_apb_if._0899_",
 ]
 reason = """in each walk level the spare and4, and3 and nor2b gates decode child_base 511 from the node word \
 registers and drive slot_leaf and slot_child in place of the slot select, so every load of those nets, and \
 the repair buffers on them, reads a spare output; one spare flop with spare gates holds STATUS bit 16 from \
 the label parity error and the STATUS write strobe and drives the D pin of read data bit 16, through \
-three spare repeaters around rows B and C (Deming-LPM Specification, section 10)"""
+three spare repeaters around rows B and C, with one more repeater beside the hold gate for the antenna \
+rule; three spare gates set ID bit 4, the stepping, on a local read of offset 0x000 through the core \
+read term of APB read data bit 4 (Deming-LPM Specification, section 10)"""
 
 # No instance is added, removed, moved or resized in a metal-only respin.
 [[goal]]

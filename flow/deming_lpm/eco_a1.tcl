@@ -694,30 +694,40 @@ dict for {first ends} $repeaters {
 set handle [open $reports/6_0_a1_spares.rpt w]
 puts $handle [format "%-6s  %-28s  %-16s  %-32s  %8s  %s" change gate master spare reach location]
 set far {}
-set used_count {}
 for {set index 0} {$index < $gate_count} {incr index} {
     lassign [lindex $a1_gates $index] change instance name master pins
     lassign [dict get $choice $index] inst group location
     set reach_gap [expr {[dict exists $repeater_gap $index] ? [dict get $repeater_gap $index] : [reach_gap $index $placed]}]
     if {$reach_gap > $reach} { lappend far "$instance/$name ([$inst getName], [format %.1f [um $reach_gap]] um)" }
-    dict incr used_count "$change [expr {[[$inst getMaster] isSequential] ? {flop} : {gate}}]"
     puts $handle [format "%-6s  %-28s  %-16s  %-32s  %5.1f um  (%.2f %.2f)" $change $instance/$name $master \
         [$inst getName] [um $reach_gap] [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
 }
 
-# Each change may take 30 spare cells, its flop included.
-set over {}
-foreach change {1 2} {
-    set gates [expr {[dict exists $used_count "$change gate"] ? [dict get $used_count "$change gate"] : 0}]
-    set flops [expr {[dict exists $used_count "$change flop"] ? [dict get $used_count "$change flop"] : 0}]
-    set line "change $change: $gates gates and $flops flop, [expr {$gates + $flops}] of 30 spare cells"
-    puts $handle $line
-    utl::report "A1: $line"
-    if {$gates + $flops > 30} { lappend over $change }
-}
 close $handle
 if {[llength $far]} { utl::error FLW 906 "A1: spares out of reach: [join $far {, }]" }
-if {[llength $over]} { utl::error FLW 907 "A1: change [join $over { and }] takes more than 30 spare cells" }
+
+# Each change may take 30 spare cells, its flop included. The count is taken
+# again after the antenna repair, which may add repeaters.
+proc count_spares {write} {
+    set used_count {}
+    dict for {index entry} $::choice {
+        set change [lindex $::a1_gates $index 0]
+        dict incr used_count "$change [expr {[[[lindex $entry 0] getMaster] isSequential] ? {flop} : {gate}}]"
+    }
+    set over {}
+    set handle [expr {$write ? [open $::reports/6_0_a1_spares.rpt a] : {}}]
+    foreach change [lsort -unique [lmap gate $::a1_gates { lindex $gate 0 }]] {
+        set gates [expr {[dict exists $used_count "$change gate"] ? [dict get $used_count "$change gate"] : 0}]
+        set flops [expr {[dict exists $used_count "$change flop"] ? [dict get $used_count "$change flop"] : 0}]
+        set line "change $change: $gates gates and $flops flop, [expr {$gates + $flops}] of 30 spare cells"
+        utl::report "A1: $line"
+        if {$write} { puts $handle $line }
+        if {$gates + $flops > 30} { lappend over $change }
+    }
+    if {$write} { close $handle }
+    if {[llength $over]} { utl::error FLW 907 "A1: change [join $over { and }] takes more than 30 spare cells" }
+}
+count_spares 0
 
 # ----------------------------------------------------------------------------
 # Netlist edit
@@ -932,14 +942,76 @@ utl::report "A1: $drc_count routing violations"
 # Antennas
 # ----------------------------------------------------------------------------
 # A rerouted net that now breaks the rule takes a free spare diode beside
-# each failing gate that has none within 20 um, and is routed again. A net
-# with no diode in reach is shortened instead. Its driver, when it is a gate
-# of the change, moves to the uncovered free spare of its type nearest to
-# the failing gate that keeps it and its neighbours in reach, and the spare
-# it leaves goes back to its ties. A covered spare is not taken here: on one
+# each failing gate that has none within 20 um, and is routed again. Where
+# no diode is in reach, a failing gate of the change gets a repeater beside
+# it. Failing that, the net is shortened: its driver, when it is a gate of
+# the change, moves to the uncovered free spare of its type nearest to the
+# failing gate that keeps it and its neighbours in reach, and the spare it
+# leaves goes back to its ties. A covered spare is not taken here: on one
 # (run-24) the router left the group's tie nets open and the new output too
 # close to the covering wire.
 proc target_distance {target trial spot} { distance $spot $target }
+
+proc is_uncovered {candidate} { expr {![dict exists $::covered [[lindex $candidate 0] getName]]} }
+
+# A failing gate of the change is taken off the long wire by a repeater
+# beside it: the nearest uncovered free and3 or and4 with its inputs joined,
+# within 50 um. The wire then ends on three or four gate inputs, and the gate
+# keeps a wire short enough to stay near a quarter of the ratio.
+set repeater_guard [expr {50 * $dbu}]
+
+proc insert_repeater {net gate_name} {
+    set gate [$::block findInst $gate_name]
+    set gate_index {}
+    dict for {index entry} $::choice {
+        if {[lindex $entry 0] eq $gate} { set gate_index $index }
+    }
+    if {![llength $gate_index]} { return {} }
+    set target [centre $gate]
+    set best {}
+    set best_distance 1e18
+    foreach master {sg13g2_and3_1 sg13g2_and4_1} {
+        lassign [nearest_spare $master $target is_uncovered] candidate distance
+        if {[llength $candidate] && $distance < $best_distance} {
+            lassign [list $candidate $distance] best best_distance
+        }
+    }
+    if {![llength $best] || $best_distance > $::repeater_guard} { return {} }
+
+    lassign [lindex $::a1_gates $gate_index] change instance
+    lassign $best inst group location
+    set master [[$inst getMaster] getName]
+    set start [llength $::touched]
+    set key [$net getName]
+    set repeated [odb::dbNet_create $::block ${key}_repeated]
+    $inst setDoNotTouch 0
+    $gate setDoNotTouch 0
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        connect $iterm $net
+        lappend pins [[$iterm getMTerm] getName] $key
+    }
+    connect [$inst findITerm X] $repeated
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq $net && [$iterm isInputSignal]} { connect $iterm $repeated }
+    }
+    $inst setDoNotTouch 1
+    $gate setDoNotTouch 1
+
+    set name [lindex [split ${key}_repeated /] end]
+    lappend ::a1_gates [list $change $instance $name $master [list {*}$pins X ${key}_repeated]]
+    take_spare $::gate_count [list {*}$best $best_distance]
+    incr ::gate_count
+    set report [format "%-6s  %-28s  %-16s  %-32s  %5.1f um  (%.2f %.2f), repeater for the antenna rule at %s" \
+        $change $instance/$name $master [$inst getName] [um $best_distance] \
+        [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]] $gate_name]
+    set handle [open $::reports/6_0_a1_spares.rpt a]
+    puts $handle $report
+    close $handle
+    utl::report "A1: $report"
+    return [lsort -unique [lrange $::touched $start end]]
+}
 
 proc move_driver {net gate_name} {
     set target [centre [$::block findInst $gate_name]]
@@ -949,7 +1021,7 @@ proc move_driver {net gate_name} {
     dict for {candidate_index entry} $::choice {
         if {[lindex $entry 0] eq [$driver getInst]} { set index $candidate_index }
     }
-    if {![llength $index] || [dict exists $::repeaters $index]} { return {} }
+    if {![llength $index] || [dict exists $::repeaters $index] || ![dict exists $::neighbours $index]} { return {} }
     lassign [lindex $::a1_gates $index] change instance name master pins
     lassign [dict get $::choice $index] old old_group old_location
     if {[[$old getMaster] isSequential]} { return {} }
@@ -1032,7 +1104,8 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$guarded} continue
             set diode [lindex [lsort -real -index 1 [lmap inst $diodes { list $inst [gap [list [centre $inst]] $gate] }]] 0]
             if {![llength $diode] || [lindex $diode 1] > $reach} {
-                set moved [move_driver $net $inst_name]
+                set moved [insert_repeater $net $inst_name]
+                if {![llength $moved]} { set moved [move_driver $net $inst_name] }
                 if {![llength $moved]} {
                     dict set unrepaired "$net_name at $inst_name" 1
                     continue
@@ -1073,6 +1146,8 @@ if {[llength $new_antennas]} {
 foreach net $frozen {
     if {[$net getWire] ne "NULL"} { set_wire_type $net ROUTED }
 }
+
+count_spares 1
 
 set touched [lsort -unique $touched]
 set handle [open $reports/6_0_a1_touched_nets.txt w]
