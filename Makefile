@@ -224,9 +224,12 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # Both steppings are built and checked: A0's sign-off runs in the background
 # while stepping A1 is built from A0's routed database and checked. Every
 # check runs even when an earlier one fails; the target fails at the end if
-# any did. The project's own checks run on the final databases.
-FINAL_DB    = $(RESULTS)/6_final.odb
-SIGNOFF_LOG = build/signoff/deming_lpm.log
+# any did, or if either configuration's verdict is not SIGNOFF PASS. The last
+# two lines repeat each verdict as the command printed it. The project's own
+# checks run on the final databases.
+FINAL_DB       = $(RESULTS)/6_final.odb
+SIGNOFF_LOG    = build/signoff/deming_lpm.log
+SIGNOFF_A1_LOG = build/signoff/deming_lpm-a1.log
 # Cores of A0's sign-off run, beside the A1 build's NUM_CORES.
 SIGNOFF_CORES ?= 6
 
@@ -239,11 +242,18 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory report-clock || failed="$$failed report-clock"; \
-	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_A1_FLAGS)" || failed="$$failed signoff-a1"; \
+	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_A1_FLAGS)" > $(SIGNOFF_A1_LOG) 2>&1 \
+	  || failed="$$failed signoff-a1"; \
+	cat $(SIGNOFF_A1_LOG); \
 	for check in a1-check a1-equiv scan-shift-a1 views-a1 xor-a1 xor-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait; cat $(SIGNOFF_LOG); \
 	[ "$$(cat $(SIGNOFF_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: the project's own checks passed"; fi; \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG); do \
+	  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -1); \
+	  echo "make signoff: $${verdict:-no verdict in $$log}"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed verdict";; esac; \
+	done; \
+	[ -z "$$failed" ]
