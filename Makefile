@@ -210,8 +210,9 @@ early: place
 include scripts/checks.mk
 include eco/a1.mk
 include flow/deming_lpm/a1.mk
+include tb/tb.mk
 
-ci: model-selftest function function-a1 ci-flow early scan-shift scan-shift-bad xprop xprop-bad
+ci: model-selftest function function-a1 random-start random-start-bad ci-flow early scan-shift scan-shift-bad xprop xprop-bad
 
 # IR-drop feed points follow the TopMetal1 stripes of the grid.
 power-sources: $(RESULTS)/2_floorplan.odb

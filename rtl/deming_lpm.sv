@@ -765,4 +765,12 @@ module deming_lpm #(
     .res_data     (res_data)
   );
 
+  // Key queue bounds
+  // The queue has no raw reset port, so its bounds are checked here. They
+  // stand last, so that no source line that synthesis records has moved.
+  a_no_overflow : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
+    5'(queue_used + 5'(recirc_push) + 5'(key_push)) <= 5'(KEY_QUEUE_DEPTH) + 5'(queue_pop));
+  a_no_underflow : assert property (@(posedge core_clk) disable iff (core_srst || !core_rst_n)
+    !queue_pop || queue_head_valid);
+
 endmodule

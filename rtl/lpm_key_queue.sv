@@ -94,10 +94,4 @@ module lpm_key_queue #(
   assign head_valid = used != 5'd0;
   assign head       = entry[read_ptr];
 
-  // Checks
-  a_no_overflow : assert property (@(posedge clk) disable iff (srst)
-    5'(used + 5'(recirc_push) + 5'(key_push)) <= 5'(DEPTH) + 5'(pop));
-  a_no_underflow : assert property (@(posedge clk) disable iff (srst)
-    !pop || head_valid);
-
 endmodule
