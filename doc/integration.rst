@@ -31,12 +31,12 @@ Clock         Rate      Relation
 The port budgets are counted from the mean arrival of each clock at the
 slice's port registers, so the chip's clock tree must balance the slice's
 insertion delay, which the hand-off timing views give. The views of the
-release run (run-25, commit 4dd0a8a, ``clock_insertion.txt`` beside the
+release run (run-27, commit b1f5e0a, ``clock_insertion.txt`` beside the
 views) give the figures below, in ns, from the clock pin to the clocked
 pins; the register mean is the rising edge's mean arrival at the flops.
 Stepping A1 keeps A0's tree, and its views are written the same way. Its
 new loads move ``core_clk``'s register mean by 3 to 6 ps (2.396 ns slow,
-1.518 ns typical, 1.026 ns fast) and its extremes by at most 4 ps.
+1.518 ns typical, 1.026 ns fast) and its extremes by at most 5 ps.
 
 ======  ============  =============  =============  =============
 Corner  Clock         min (rise)     max (rise)     register mean
@@ -180,8 +180,9 @@ while shifting.
 ============
 
 Stepping A0 and stepping A1 have the same ports, pin positions, port timing
-and register map, and the ``ID`` register reads the same value in both. They
-differ at the ports and registers in two points only, listed below.
+and register map. They differ at the ports and registers in the three points
+listed below, and software tells them apart by the ``stepping`` field of
+``ID``.
 
 =====================  ===============================  =========================
 Item                   A0                               A1
@@ -190,31 +191,23 @@ Item                   A0                               A1
                                                         error, write 1 clears
 ``child_base`` of 511  ordinary node address, the walk  walk ends at next hop
                        continues at node 511            ``leaf_base``
+``ID``                 0x4C50_4D01, ``stepping`` 0      0x4C50_4D11, ``stepping`` 1
 =====================  ===============================  =========================
 
 Tables that use a ``child_base`` of 511 to end the walk are therefore only
 correct on A1. The rule is defined in the Deming-LPM Interface Specification,
-section 2.3, and the ``STATUS`` bit in section 3.2. Both steppings are
-delivered with their own GDS, netlist, parasitics, timing views and sign-off
-results.
+section 2.3, and the ``STATUS`` bit and ``ID`` in section 3.2. Both
+steppings are delivered with their own GDS, netlist, parasitics, timing
+views and sign-off results.
 
-9. What is not yet closed
-=========================
+9. Sign-off state
+=================
 
-Stepping A0 is signed off in the release run of release 1.1 (run-25,
-commit 4dd0a8a). Stepping A1 passes every sign-off check in that run but
-one, listed below with its figure in ``signoff/pending`` and in the run's
-record. A chip that takes A1 as it stands would see it as listed.
+Both steppings are signed off in the release run of release 1.2 (run-27,
+commit b1f5e0a), and ``signoff run --release`` passed for each. Nothing is
+listed in ``signoff/pending``.
 
-* One net of the ``STATUS`` bit 16 change, the inverted synchronous reset
-  of its sticky bit (``u_cmd_core/a1_run``), is over the antenna rule on
-  Metal3 (ratio 234.50 against 200) at a spare nor2b input. No spare diode
-  lies within reach and a metal-only change can add none. The risk is gate
-  damage at that input during manufacture.
-
-The setup margin of A1 is +0.012 ns at the slow corner, on a command
-engine path that the change loads (A0: +0.078 ns on the walk).
-
-The walk change (change 1) meets timing: the worst walk hop of A1 has
-+0.496 ns at the slow corner on the flow's extraction (run-25), beside A0's
-+0.465 ns.
+The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
+path that change 2 loads (A0: +0.078 ns on the walk). The walk change
+(change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
+corner on the flow's extraction (run-27), beside A0's +0.465 ns.

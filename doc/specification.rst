@@ -801,14 +801,14 @@ Change 1 lands on the one-cycle walk path. The decode runs from the
 ``child_base`` register bits in parallel with the slot select, so the path
 gains one nor2b and uses part of the 1 ns kept for it (section 9).
 
-Change 2 takes 18 gates and the flop. The label parity error and the
-``STATUS`` write strobe are in channel 1 and the ``STATUS`` read data in
-channel 2, so one of its signals must cross rows B and C through a lane,
-about 2.1 mm. The flop and its next-state gates stand in channel 1, where the
+Change 2 takes 19 gates and the flop in the layout, one of them a repeater
+for the antenna rule. The label parity error and the ``STATUS`` write strobe
+are in channel 1 and the ``STATUS`` read data in channel 2, so one of its
+signals must cross rows B and C through a lane, about 2.1 mm. The flop and its next-state gates stand in channel 1, where the
 strobe arrives late in the cycle and passes only two gates, and three spare
 and3 gates with their inputs joined repeat the flop's output on its way to
 the read data. The inverted core reset that enables the hold term is driven
-from a group with a tie-high cell about 330 um away. A fourth repeater, a
+from a group with a tie-high cell about 330 um away. The fourth repeater, a
 spare and4 with its inputs joined 6.5 um from the hold gate, ends that wire
 on four gate inputs, which keeps it under the antenna ratio.
 
@@ -888,10 +888,16 @@ Run                        Covers
 11.3 Assertions and checks
 --------------------------
 
-A testbench assertion holds the write bus stable around every write enable
-(section 4.3). Short project scripts cover a scan shift simulation through
-every chain, a four-state simulation in which no control output is unknown
-after reset, a structural check that the registers in the fan-in of the macro
+Six RTL assertions in ``deming_lpm`` hold the write bus stable around every
+write enable (section 4.3) and bound the queue's reservations and fill. Each
+is disabled by the synchronized core reset and by the raw ``core_rst_n``,
+since the synchronizer holds a random value at power-up until it has
+clocked the reset in. ``make random-start`` repeats the reset runs with the
+assertions on from ten random power-up states.
+
+Short project scripts cover a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, a
+structural check that the registers in the fan-in of the macro
 pins and clock-gate enables have synchronous or no reset, and the floorplan
 and scan targets of the placed design (``make check-floorplan``: utilization,
 keep-outs, pin sides, macro orientation, lane crossings, spare distance,

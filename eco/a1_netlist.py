@@ -71,7 +71,7 @@ def require(body, net):
 
 
 # ============================================================================
-# Gates of the two changes
+# Gates of the three changes
 # ============================================================================
 # A gate is (master, name, pins), with the module's own net names. A takeover
 # (net, map net, load) gives a net a new driver: the A0 driver keeps the map

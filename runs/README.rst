@@ -39,6 +39,8 @@ run-22    d57f127     whole sign-off           +0.078    0.000     +0.025   0   
 run-23    110858b     release run [13]         +0.078    0.000     +0.025   0           0        577,182
 run-24    4dd0a8a     A1 layout trials [14]    +0.012    0.000     +0.027   --          --       577,182
 run-25    4dd0a8a     release run [15]         +0.078    0.000     +0.025   0           0        577,182
+run-26    ab10cd1     A1 layout trials [16]    +0.037    0.000     +0.027   --          0        577,182
+run-27    b1f5e0a     release run [17]         +0.078    0.000     +0.025   0           0        577,182
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -83,6 +85,13 @@ the first only (0 markers).
 [15] Both steppings from an empty ``build/``; figures of A0. A1 gave setup
 +0.012 ns, hold +0.027 ns, 0 DRC markers and one antenna net open
 (``run-25.rst``).
+
+[16] Stepping A1 only, two ECO runs on the working tree that became
+ab10cd1; figures of the second, from sign-off items run alone.
+
+[17] Both steppings from an empty ``build/``; figures of A0. A1 gave setup
++0.037 ns and hold +0.027 ns, and both configurations passed sign-off
+(``run-27.rst``).
 
 Run-04 figures come from the flow's own extraction, which missed the
 parasitics of 106 nets made by the flow's scripts (their names clashed with
@@ -130,3 +139,11 @@ Records:
   A1's antenna nets.
 * ``run-23.rst``: the release run of release 1.0; A0 signed off, A1 not;
   recorded in ``signoff.csv``.
+* ``run-24.rst``: three A1 layout trials; change 2 around its flop, A0's
+  wires held fixed, drivers moved for the antenna rule.
+* ``run-25.rst``: the release run of release 1.1; A0 signed off, A1 open on
+  one antenna net; recorded in ``signoff.csv``.
+* ``run-26.rst``: two A1 trials; a repeater beside the hold gate clears the
+  antenna net; change 3 sets the stepping in ``ID``.
+* ``run-27.rst``: the release run of release 1.2; both steppings signed
+  off; recorded in ``signoff.csv``.

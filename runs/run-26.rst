@@ -81,10 +81,21 @@ Item                   run-25 (4dd0a8a)    run-26 trial 2
 =====================  ==================  ==================
 antenna nets           1                   0
 setup, slow, func      +0.012 ns           +0.037 ns
+setup, slow, shift     +2.962 ns           +2.544 ns
+hold, every corner     +0.027 ns           +0.027 ns
+electrical             pass                pass
+frozen                 pass, 168 nets      pass, 179 nets
+                       rerouted            rerouted
+drc, lvs               0, clean            0, clean
 change 2 cells         19                  20
 change 3 cells         --                  3
 untouched rerouted     0                   0
 =====================  ==================  ==================
 
-The antenna check failed only on the pending row, which then had nothing
-under it and was removed.
+The run ended ``SIGNOFF FAIL deming_lpm-a1 (not signed off): 22 passed;
+failed: antenna, goals``. The antenna check failed only on the pending row
+(``nothing fails under the pending row deming_lpm-a1:antenna: remove the
+row``), which was then removed. The goals check failed because the bench,
+left out of this run, measured no pass rate or latency. Function checks,
+mutants, coverage and gate-level simulation were not run here; the release
+run that follows runs them.

@@ -26,8 +26,8 @@ deming_lpm-a1,exceptions,16
 deming_lpm-a1,hold_slack_ns,0.027392
 deming_lpm-a1,max_delays_ns,8
 deming_lpm-a1,period_ns,8
-deming_lpm-a1,power_mw,23.9089
-deming_lpm-a1,setup_slack_ns,0.012373
-deming_lpm-a1,synth_cells,20101
+deming_lpm-a1,power_mw,23.9098
+deming_lpm-a1,setup_slack_ns,0.037275
+deming_lpm-a1,synth_cells,20106
 deming_lpm-a1,timed_endpoints,18749
-deming_lpm-a1,wire_length_um,2.35387e+06
+deming_lpm-a1,wire_length_um,2.35436e+06

@@ -174,11 +174,11 @@ set count_rows {}
 foreach master [lsort [dict keys $cell_count]] { lappend count_rows [list $master [dict get $cell_count $master]] }
 
 # ----------------------------------------------------------------------------
-# Walk stages
+# Changed stages
 # ----------------------------------------------------------------------------
 # A stage's distance to a spare is taken from the mean of its cells' centres
 # to the nearest point of the spare's outline.
-set stages {u_walk1 u_walk2 u_walk3 u_walk4 u_walk5 u_walk6 u_cmd_core}
+set stages {u_walk1 u_walk2 u_walk3 u_walk4 u_walk5 u_walk6 u_cmd_core u_apb_if}
 set kinds  {sg13g2_and4_1 sg13g2_and3_1 sg13g2_nor2b_1}
 set stage_rows {}
 foreach stage $stages {
@@ -257,10 +257,10 @@ set parts [list \
         antenna diode, and $gate_groups groups carry the gates only. A group's number is the middle field of its cells' names
         (``spare_<group>_<index>_<cell>``). The cells are counted by type below."] \
     [table {Cell Count} $count_rows] \
-    [heading "2. Walk stages" =] \
+    [heading "2. Changed stages" =] \
     [wrap "Stepping A1 takes two and4, an and3 and two nor2b in each of walks 1 to
-        6, and gates and one flop in the command core (Deming-LPM Specification,
-        section 10). The table below gives, for each stage, the distance in
+        6, gates and one flop in the command core, and three gates in the APB
+        interface (Deming-LPM Specification, section 10). The table below gives, for each stage, the distance in
         micrometres from the mean of its cells' centres to the nearest point of
         the nearest spare of each type, and of the second nearest and4, with
         that spare's group in parentheses."] \
