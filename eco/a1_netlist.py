@@ -311,7 +311,7 @@ def cut(text, suffix, side):
     for match in INSTANCE.finditer(body):
         kind = match.group(1).strip()
         instance = match.group(2).strip()
-        pins = dict(PIN.match(line.strip().rstrip(",")).groups() for line in match.group(3).split("\n"))
+        pins = instance_pins(match)
         lines = []
         if kind.startswith("sg13g2_") and "D" in pins and "Q" in pins:
             state_in = port("q_", pins["Q"])

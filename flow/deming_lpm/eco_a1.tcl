@@ -954,6 +954,14 @@ proc target_distance {target trial spot} { distance $spot $target }
 
 proc is_uncovered {candidate} { expr {![dict exists $::covered [[lindex $candidate 0] getName]]} }
 
+# Index of the gate that took a spare instance, or none
+proc choice_index {inst} {
+    dict for {index entry} $::choice {
+        if {[lindex $entry 0] eq $inst} { return $index }
+    }
+    return {}
+}
+
 # A failing gate of the change is taken off the long wire by a repeater
 # beside it: the nearest uncovered free and3 or and4 with its inputs joined,
 # within 50 um. The wire then ends on three or four gate inputs, and the gate
@@ -962,10 +970,7 @@ set repeater_guard [expr {50 * $dbu}]
 
 proc insert_repeater {net gate_name} {
     set gate [$::block findInst $gate_name]
-    set gate_index {}
-    dict for {index entry} $::choice {
-        if {[lindex $entry 0] eq $gate} { set gate_index $index }
-    }
+    set gate_index [choice_index $gate]
     if {![llength $gate_index]} { return {} }
     set target [centre $gate]
     set best {}
@@ -1017,10 +1022,7 @@ proc move_driver {net gate_name} {
     set target [centre [$::block findInst $gate_name]]
     set driver [driver_pin $net]
     if {$driver eq "NULL"} { return {} }
-    set index {}
-    dict for {candidate_index entry} $::choice {
-        if {[lindex $entry 0] eq [$driver getInst]} { set index $candidate_index }
-    }
+    set index [choice_index [$driver getInst]]
     if {![llength $index] || [dict exists $::repeaters $index] || ![dict exists $::neighbours $index]} { return {} }
     lassign [lindex $::a1_gates $index] change instance name master pins
     lassign [dict get $::choice $index] old old_group old_location
