@@ -4,10 +4,17 @@
 
 NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
-WORK         := $(CURDIR)/build/flow
-BLOCK_DIR    := $(CURDIR)/flow/deming_lpm
-RESULTS      := $(WORK)/results/ihp-sg13g2/deming_lpm/$(FLOW_VARIANT)
-LOGS         := $(WORK)/logs/ihp-sg13g2/deming_lpm/$(FLOW_VARIANT)
+
+# BLOCK names the layout: deming_lpm (steppings A0 and A1) or the compact
+# derivative deming_lpm_compact. The derivative's folder holds only the files
+# in which it differs, and takes the others from deming_lpm's.
+BLOCK        ?= deming_lpm
+BASE_DIR     := $(CURDIR)/flow/deming_lpm
+BLOCK_DIR    := $(CURDIR)/flow/$(BLOCK)
+WORK         := $(CURDIR)/build/$(if $(filter deming_lpm,$(BLOCK)),flow,compact)
+RESULTS      := $(WORK)/results/ihp-sg13g2/$(BLOCK)/$(FLOW_VARIANT)
+LOGS         := $(WORK)/logs/ihp-sg13g2/$(BLOCK)/$(FLOW_VARIANT)
+block_files   = $(foreach file,$(1),$(firstword $(wildcard $(BLOCK_DIR)/$(file)) $(BASE_DIR)/$(file)))
 
 # yosys abc hangs on a long TMPDIR.
 export TMPDIR = /tmp
@@ -18,20 +25,20 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/c
 
 RTL            = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 SDC            = $(wildcard flow/sdc/*.sdc)
-SETUP          = $(BLOCK_DIR)/config.mk
-FLOORPLAN_TCL  = $(addprefix $(BLOCK_DIR)/,outline.tcl tracks.tcl fastroute.tcl scan.tcl macros.tcl rows.tcl pdn.tcl pin_escape.tcl spares.tcl)
-PLACE_TCL      = $(addprefix $(BLOCK_DIR)/,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl) scripts/clock_root.tcl
-CTS_TCL        = $(addprefix $(BLOCK_DIR)/,cts.mk clock_pins.tcl clock_trunk.tcl post_cts.tcl)
-GRT_TCL        = $(addprefix $(BLOCK_DIR)/,route.mk fastroute.tcl flop_sizes.tcl)
-ROUTE_TCL      = $(addprefix $(BLOCK_DIR)/,route.mk)
-FINISH_TCL     = $(addprefix $(BLOCK_DIR)/,route.mk)
+SETUP          = $(sort $(BASE_DIR)/config.mk $(BLOCK_DIR)/config.mk) $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
+FLOORPLAN_TCL  = $(call block_files,outline.tcl tracks.tcl fastroute.tcl scan.tcl macros.tcl rows.tcl pdn.tcl pin_escape.tcl spares.tcl)
+PLACE_TCL      = $(call block_files,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl) scripts/clock_root.tcl
+CTS_TCL        = $(call block_files,cts.mk clock_pins.tcl clock_trunk.tcl post_cts.tcl)
+GRT_TCL        = $(call block_files,route.mk fastroute.tcl flop_sizes.tcl)
+ROUTE_TCL      = $(call block_files,route.mk)
+FINISH_TCL     = $(call block_files,route.mk)
 VIEWS          = $(WORK)/views
 
 .PHONY: all synth floorplan place cts route-global route gds views ci-flow check-setup \
-        check-floorplan check-floorplan-bad report-place report-paths report-congestion report-clock report-slack \
+        check-floorplan check-floorplan-bad report-place report-paths report-stages report-signoff-paths report-congestion report-clock report-slack \
         picture clean-flow
 
-all: views views-a1
+all: views views-a1 compact-views
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -47,7 +54,7 @@ STAMP_INPUTS_place     = $(STAMPS)/floorplan.md5 $(PLACE_TCL)
 STAMP_INPUTS_cts       = $(STAMPS)/place.md5 $(CTS_TCL)
 STAMP_INPUTS_grt       = $(STAMPS)/cts.md5 $(GRT_TCL)
 STAMP_INPUTS_route     = $(STAMPS)/grt.md5 $(ROUTE_TCL)
-STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(BLOCK_DIR)/eco_extract.tcl $(BLOCK_DIR)/eco.tcl
+STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(call block_files,eco_extract.tcl eco.tcl)
 STAMP_INPUTS_gds       = $(STAMPS)/eco.md5 $(FINISH_TCL)
 
 $(STAMPS)/floorplan.md5: $(STAMPS)/synth.md5
@@ -97,8 +104,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.md5 | $(RESULTS)/5_1_grt.odb
 # Hold and antenna repair on the routed database, with extracted parasitics.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.md5 | $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(call block_files,eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(call block_files,eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
 
@@ -126,7 +133,7 @@ include scripts/views.mk
 # Unmatched objects and other timer warnings fail the constraint check.
 check-setup: place
 	for mode in func shift; do \
-	  SDC_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/check_setup.tcl RUN_LOG_NAME_STEM=check_setup_$$mode || exit 1; \
+	  SDC_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(call block_files,check_setup.tcl) RUN_LOG_NAME_STEM=check_setup_$$mode || exit 1; \
 	  if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB|PSM)-[0-9]+\]' $(LOGS)/check_setup_$$mode.log; then \
 	    echo "check-setup: timer or database warnings in mode $$mode"; exit 1; fi; \
 	done
@@ -134,15 +141,18 @@ check-setup: place
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# The bad case must fail, and for each of its planted faults.
+# The bad case must fail, and for each of its planted faults. The derivative
+# has a case of its own.
+FLOORPLAN_BAD = tests/cases/floorplan_bad$(if $(filter deming_lpm,$(BLOCK)),,_compact)
+
 check-floorplan-bad: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad/break.tcl RUN_LOG_NAME_STEM=floorplan_bad_input
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOORPLAN_BAD)/break.tcl RUN_LOG_NAME_STEM=floorplan_bad_input
 	if CHECK_DB=$(RESULTS)/floorplan_bad.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=floorplan_bad MAX_ROUTING_LAYER=TopMetal1; then \
 	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	while read -r line; do \
 	  grep -qF "$$line" $(LOGS)/floorplan_bad.log || { echo "check-floorplan-bad: missing '$$line'"; exit 1; }; \
-	done < tests/cases/floorplan_bad/expected.txt
+	done < $(FLOORPLAN_BAD)/expected.txt
 	@echo "check-floorplan-bad: every planted fault was found"
 
 ci-flow: check-setup check-floorplan check-floorplan-bad
@@ -151,31 +161,53 @@ ci-flow: check-setup check-floorplan check-floorplan-bad
 # Reports
 # ----------------------------------------------------------------------------
 report-place: place
-	REPORT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/report_paths.tcl RUN_LOG_NAME_STEM=report_paths_place
+	REPORT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) RUN_LOG_NAME_STEM=report_paths_place
 
 # Worst path of each group on the final layout, slow corner alone.
 report-paths: gds
-	REPORT_STAGE=6_final REPORT_SPEF=$(RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/report_paths.tcl \
+	REPORT_STAGE=6_final REPORT_SPEF=$(RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) \
 	  RUN_LOG_NAME_STEM=report_paths_final CORNERS=slow
 	grep -E '^[a-z_]+ +(WNS|no path)' $(LOGS)/report_paths_final.log
 
+# The correlation table: each stage's worst path per group, on the flow's own
+# estimates up to global route, and routed on the extraction that the ECO
+# stage reads (the kit's rules with sign-off's factor of 1.12).
+report-stages: route
+	for stage in 3_place 4_cts 5_1_grt; do \
+	  REPORT_STAGE=$$stage $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) \
+	    RUN_LOG_NAME_STEM=report_paths_$$stage CORNERS=slow || exit 1; \
+	done
+	REPORT_STAGE=5_3_fillcell REPORT_SPEF=$(RESULTS)/5_4_eco_slow.spef $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) \
+	  RUN_LOG_NAME_STEM=report_paths_routed CORNERS=slow
+	for log in 3_place 4_cts 5_1_grt routed; do \
+	  grep -E '^[a-z_]+ +(WNS|no path)' $(LOGS)/report_paths_$$log.log | sed "s/^/$$log /" || exit 1; \
+	done
+
+# The final layout on sign-off's own slow extraction, copied out of its
+# folder first, since the next sign-off run empties it.
+report-signoff-paths:
+	cp build/signoff/$(BLOCK)/parasitics/slow_1p08V_125C.spef $(RESULTS)/6_final_signoff_slow.spef
+	REPORT_STAGE=6_final REPORT_SPEF=$(RESULTS)/6_final_signoff_slow.spef $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) \
+	  RUN_LOG_NAME_STEM=report_paths_signoff CORNERS=slow
+	grep -E '^[a-z_]+ +(WNS|no path)' $(LOGS)/report_paths_signoff.log
+
 report-congestion: route-global
 	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=5_1_grt CONGESTION_IMAGE=$(WORK)/reports/congestion \
-	  $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion_grt
+	  $(ORFS) run RUN_SCRIPT=$(call block_files,congestion.tcl) RUN_LOG_NAME_STEM=congestion_grt
 
 # Setup and hold of one stage in the function mode, one corner a session.
 SLACK_STAGE ?= 6_final
 report-slack:
 	for corner in slow fast; do \
-	  REPORT_STAGE=$(SLACK_STAGE) REPORT_SDC=$(SLACK_STAGE).sdc $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/report_slack.tcl \
+	  REPORT_STAGE=$(SLACK_STAGE) REPORT_SDC=$(SLACK_STAGE).sdc $(ORFS) run RUN_SCRIPT=$(call block_files,report_slack.tcl) \
 	    RUN_LOG_NAME_STEM=report_slack_$(SLACK_STAGE)_$$corner CORNERS=$$corner || exit 1; \
 	done
 	grep -h '^SLACK' $(LOGS)/report_slack_$(SLACK_STAGE)_*.log
 
 # The README's picture, from the routed block.
 picture: route
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=5_route PICTURE_FILE=$(CURDIR)/doc/deming_lpm_layout.jpg \
-	  $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=5_route PICTURE_FILE=$(CURDIR)/doc/$(BLOCK)_layout.jpg \
+	  $(ORFS) run RUN_SCRIPT=$(call block_files,picture.tcl) RUN_LOG_NAME_STEM=picture
 
 report-clock: gds
 	for corner in slow fast typ; do \
@@ -190,7 +222,7 @@ clean-flow:
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG = signoff/deming_lpm.toml
+SIGNOFF_CONFIG = signoff/$(BLOCK).toml
 PLACED_DB      = $(RESULTS)/3_place.odb
 
 .PHONY: ci function early model model-selftest
@@ -209,41 +241,59 @@ early: place
 
 include scripts/checks.mk
 include eco/a1.mk
+include flow/deming_lpm_compact/compact.mk
 include flow/deming_lpm/a1.mk
 include tb/tb.mk
 
-ci: model-selftest function function-a1 random-start random-start-bad ci-flow early scan-shift scan-shift-bad xprop xprop-bad
+ci: model-selftest function function-a1 random-start random-start-bad random-start-a1 ci-flow early scan-shift scan-shift-bad xprop xprop-bad \
+    compact-ci-flow compact-early
 
 # IR-drop feed points follow the TopMetal1 stripes of the grid.
 power-sources: $(RESULTS)/2_floorplan.odb
-	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_TOML=signoff/deming_lpm_power.toml \
+	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_TOML=signoff/$(BLOCK)_power.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both steppings are built and checked: A0's sign-off runs in the background
-# while stepping A1 is built from A0's routed database and checked. Every
-# check runs even when an earlier one fails; the target fails at the end if
-# any did, or if either configuration's verdict is not SIGNOFF PASS. The last
-# two lines repeat each verdict as the command printed it. The project's own
-# checks run on the final databases.
-FINAL_DB       = $(RESULTS)/6_final.odb
-SIGNOFF_LOG    = build/signoff/deming_lpm.log
-SIGNOFF_A1_LOG = build/signoff/deming_lpm-a1.log
-# Cores of A0's sign-off run, beside the A1 build's NUM_CORES.
+# The two steppings and the compact derivative are built side by side, each
+# flow at NUM_CORES. Every check runs even when an earlier one fails; the
+# target fails at the end if any did, or if a configuration's verdict is not
+# SIGNOFF PASS. The last three lines repeat each verdict as the command
+# printed it.
+FINAL_DB           = $(RESULTS)/6_final.odb
+SIGNOFF_LOG        = build/signoff/deming_lpm.log
+SIGNOFF_A1_LOG     = build/signoff/deming_lpm-a1.log
+SIGNOFF_COMPACT_LOG = build/signoff/deming_lpm_compact.log
+# Cores of a sign-off run, beside a build's NUM_CORES. SIGNOFF_FLAGS may add
+# --record to every configuration's run.
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: views
+.PHONY: signoff signoff-steppings signoff-compact check-floorplan-final
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-steppings signoff-compact || status=1; \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_COMPACT_LOG); do \
+	  verdict=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -1); \
+	  echo "make signoff: $${verdict:-no verdict in $$log}"; \
+	done; \
+	exit $$status
+
+check-floorplan-final: gds
+	CHECK_DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+
+# A0's sign-off runs in the background while stepping A1 is built from A0's
+# routed database and checked. The project's own checks run on the final
+# databases.
+signoff-steppings: views
 	@mkdir -p build/signoff; failed=""; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).rc; } & \
-	CHECK_DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final || failed="$$failed check-floorplan"; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).rc; } & \
+	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory report-clock || failed="$$failed report-clock"; \
-	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_A1_FLAGS)" > $(SIGNOFF_A1_LOG) 2>&1 \
+	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_FLAGS) $(SIGNOFF_A1_FLAGS)" > $(SIGNOFF_A1_LOG) 2>&1 \
 	  || failed="$$failed signoff-a1"; \
 	cat $(SIGNOFF_A1_LOG); \
 	for check in a1-check a1-equiv scan-shift-a1 views-a1 xor-a1 xor-bad; do \

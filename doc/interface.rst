@@ -239,6 +239,7 @@ time. An access to an address not listed below completes with
 Offset   Name                Side  Access
 =======  ==================  ====  ==========================================
 0x000    ``ID``              APB   RO, 0x4C50_4D01 in A0, 0x4C50_4D11 in A1
+                                   and in the compact derivative
 0x004    ``TABLE_DATA_LO``   APB   RW, table word bits 31:0
 0x008    ``TABLE_DATA_HI``   APB   RW, table word bits 63:32
 0x00C    ``TABLE_CMD``       APB   RW, a write starts a table command
@@ -255,7 +256,10 @@ Offset   Name                Side  Access
 
 The ``ID`` register holds the fields below. Software tells the steppings
 apart by ``stepping``, since A1 adds ``STATUS`` bit 16 and ends a walk at a
-``child_base`` of 511 (section 2.3).
+``child_base`` of 511 (section 2.3). The compact derivative
+``deming_lpm_compact`` has A1's function on a smaller outline, so it reads
+A1's ``ID`` and everything in this specification that holds for A1 holds for
+it.
 
 =======  ==============  ==================================================
 Bits     Field           Value

@@ -30,7 +30,7 @@ proc plan {name} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set utilization_limit 0.56
+set utilization_band  [list [plan utilization_low] [plan utilization_high]]
 set spare_share_least 0.03
 set spare_reach       100.0
 set lane_least        60.0
@@ -45,18 +45,21 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
 # ----------------------------------------------------------------------------
-# Outline fixed at RTL freeze
+# Outline of the layout's plan
 # ----------------------------------------------------------------------------
-set frozen_core {1740.96 1341.90}
-set frozen_die  {1761.12 1364.58}
+# The die adds whole rows and sites around the core: 21 sites at each side
+# and three rows below and above it.
+set planned_core [list [plan core_width] [plan core_height]]
+set site         [[lindex [$block getRows] 0] getSite]
+set planned_die  [list [expr {[plan core_width] + 42 * [um [$site getWidth]]}] [expr {[plan core_height] + 6 * [um [$site getHeight]]}]]
 set die [$block getDieArea]
 set core_size [list [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 set die_size  [list [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
-foreach {what size frozen} [list core $core_size $frozen_core die $die_size $frozen_die] {
+foreach {what size planned} [list core $core_size $planned_core die $die_size $planned_die] {
     lappend notes [format "%s %.2f x %.2f um" $what {*}$size]
-    foreach measured $size target $frozen {
+    foreach measured $size target $planned {
         if {abs($measured - $target) > 0.005} {
-            fail [format "%s is %.2f x %.2f um, not the frozen %.2f x %.2f um" $what {*}$size {*}$frozen]
+            fail [format "%s is %.2f x %.2f um, not the planned %.2f x %.2f um" $what {*}$size {*}$planned]
             break
         }
     }
@@ -179,7 +182,9 @@ set core_area   [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 lappend notes [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 outside macros)" \
     [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
-if {$utilization > $utilization_limit} { fail [format "utilization %.1f%% above %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]] }
+lassign $utilization_band utilization_low utilization_high
+if {$utilization > $utilization_high} { fail [format "utilization %.1f%% above %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_high}]] }
+if {$utilization < $utilization_low} { fail [format "utilization %.1f%% below %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_low}]] }
 
 # ----------------------------------------------------------------------------
 # Channel densities and lane crossings

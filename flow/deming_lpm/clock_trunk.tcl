@@ -491,23 +491,6 @@ foreach gate $crossing_gates {
         lappend crossing_sinks([lindex [split $where _] 0]) $iterm
     }
 }
-foreach channel {channel1 channel2} {
-    if {![info exists crossing_sinks($channel)]} continue
-    if {[llength $crossing_sinks($channel)] > 8} { utl::error FLW 38 "more than eight gates cross the lanes from $channel" }
-    lassign [centre $crossing_sinks($channel)] x y
-    set name clock_tap_${channel}_crossing_gates
-    if {$channel eq "channel1"} {
-        set net [repeat_along $name sg13g2_buf_16 $east [list [list $east_x $pin_y] [list $x $y]] $::crossing_step]
-    } else {
-        set net [repeat_along $name sg13g2_buf_16 $root \
-            [list [list [expr {$::core_lx + 8}] $pin_y] [list $::lane_west_x $pin_y] \
-                  [list $::lane_west_x $window_y window west] [list $::lane_west_x [expr {$::channel2_ly + 8}]] \
-                  [list $x $y]] $::crossing_step]
-    }
-    move_loads $crossing_sinks($channel) $net
-    lappend ::clock_balance_points [list group $name/A [lmap iterm $crossing_sinks($channel) { expr {"[[$iterm getInst] getName]/CLK"} }]]
-}
-
 # Sinks in groups of at most eight neighbours, each group a seed and the
 # sinks nearest to it.
 proc neighbour_groups {iterms} {
@@ -523,6 +506,31 @@ proc neighbour_groups {iterms} {
         set left [lmap pair [lrange $ranked 8 end] { lindex $pair 1 }]
     }
     return $groups
+}
+
+# More than eight such gates in a channel (nine in the compact layout's
+# channel 1) take one line each group of eight neighbours, within the
+# Liberty fanout limit.
+foreach channel {channel1 channel2} {
+    if {![info exists crossing_sinks($channel)]} continue
+    set groups [list $crossing_sinks($channel)]
+    if {[llength $crossing_sinks($channel)] > 8} { set groups [neighbour_groups $crossing_sinks($channel)] }
+    set count 0
+    foreach sinks $groups {
+        lassign [centre $sinks] x y
+        set name clock_tap_${channel}_crossing_gates[expr {$count ? "_$count" : ""}]
+        incr count
+        if {$channel eq "channel1"} {
+            set net [repeat_along $name sg13g2_buf_16 $east [list [list $east_x $pin_y] [list $x $y]] $::crossing_step]
+        } else {
+            set net [repeat_along $name sg13g2_buf_16 $root \
+                [list [list [expr {$::core_lx + 8}] $pin_y] [list $::lane_west_x $pin_y] \
+                      [list $::lane_west_x $window_y window west] [list $::lane_west_x [expr {$::channel2_ly + 8}]] \
+                      [list $x $y]] $::crossing_step]
+        }
+        move_loads $sinks $net
+        lappend ::clock_balance_points [list group $name/A [lmap iterm $sinks { expr {"[[$iterm getInst] getName]/CLK"} }]]
+    }
 }
 
 foreach where $channel_regions {

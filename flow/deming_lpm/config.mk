@@ -43,6 +43,11 @@ export REMOVE_ABC_BUFFERS      = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Core in um, fixed at RTL freeze, and the utilization band of the floorplan
+# check (a ceiling of 56%).
+export CORE_OUTLINE     = 1740.96 1341.90
+export UTILIZATION_BAND = 0.0 0.56
+
 export PRE_FLOORPLAN_TCL   = $(BLOCK_DIR)/outline.tcl
 export MAKE_TRACKS         = $(BLOCK_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(BLOCK_DIR)/fastroute.tcl

@@ -24,10 +24,12 @@ set site_width    [expr {[$site getWidth] / double($dbu)}]
 set row_height    [expr {[$site getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
-# Outline fixed at RTL freeze
+# Outline of the layout
 # ----------------------------------------------------------------------------
-set core_width  1740.96
-set core_height 1341.90
+# The block setup gives the core's size and the utilization band that the
+# floorplan check holds it to.
+lassign $::env(CORE_OUTLINE) core_width core_height
+lassign $::env(UTILIZATION_BAND) utilization_low utilization_high
 # Whole sites across and whole rows up keep the rows on the track grid.
 set die_margin_x [expr {21 * $site_width}]
 set die_margin_y [expr {3 * $row_height}]
@@ -156,8 +158,9 @@ set channel1_room [expr {$channel1 * $core_width - 2 * $pin_edge_keepout - $leve
 set ::env(CORE_AREA) [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
 set ::env(DIE_AREA)  [list 0 0 [expr {2 * $die_margin_x + $core_width}] [expr {2 * $die_margin_y + $core_height}]]
 
-# Later stages read the stack from the database.
-foreach {key value} [list lane_width $lane_width pin_keepout $pin_keepout level0_clear $level0_clear \
+# Later stages and the floorplan check read the stack from the database.
+foreach {key value} [list core_width $core_width core_height $core_height \
+                         utilization_low $utilization_low utilization_high $utilization_high lane_width $lane_width pin_keepout $pin_keepout level0_clear $level0_clear \
                          channel1 $channel1 channel2 $channel2 row_a_y $row_a_y row_b_y $row_b_y \
                          row_c_y $row_c_y row_d_y $row_d_y halo_x $halo_x halo_y $halo_y macro_gap $macro_gap \
                          slot_gap $slot_gap level0_y $level0_y] {

@@ -8,17 +8,27 @@ read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 # Port delays count from the mean clock arrival once the tree exists; read
 # before it, run-22's result port showed -0.268 ns where sign-off read
 # +2.145 ns.
-if {[info exists ::env(REPORT_SPEF)]} { set ::clock_tree_built 1 }
+set tree_built [expr {[info exists ::env(REPORT_SPEF)] || ![string match 3_* $::env(REPORT_STAGE)]}]
+if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $::env(REPO_DIR)/flow/sdc/deming_lpm_func.sdc
 
-# A routed stage is timed with its tree and extracted parasitics, a placed
-# one with ideal clocks and placement estimates.
+# A routed stage is timed with its tree and the extracted parasitics that it
+# is given. Before routing, each stage is timed on the flow's own estimate:
+# placement wires up to the tree, the guides of the global route after it.
+if {$tree_built} { set_propagated_clock [all_clocks] }
 if {[info exists ::env(REPORT_SPEF)]} {
-    set_propagated_clock [all_clocks]
     read_spef $::env(REPORT_SPEF)
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+        source $::env(LAYER_PARASITICS_FILE)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    if {[string match 5_* $::env(REPORT_STAGE)]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # Worst path of one group at the slow corner, with its logic depth.

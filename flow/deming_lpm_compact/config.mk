@@ -1,0 +1,24 @@
+# ============================================================================
+# config.mk : block setup of deming_lpm_compact for the flow
+# ============================================================================
+
+# Stepping A1's function on a smaller outline. Settings not named here are
+# deming_lpm's.
+COMPACT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(COMPACT_DIR)/../deming_lpm/config.mk
+
+export DESIGN_NICKNAME = deming_lpm_compact
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Ten rows off the frozen core's height, at its width. The band runs from
+# 50%, which the placed design must reach before the tree and the repairs
+# add to it (50.4% in run-29), to the plan's 56.6% with three points above.
+export CORE_OUTLINE     = 1740.96 1304.10
+export UTILIZATION_BAND = 0.50 0.596
+
+# ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/layer_rc.tcl
