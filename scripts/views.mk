@@ -65,8 +65,10 @@ $(VIEW_DIR)/clock_insertion.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/de
 # ----------------------------------------------------------------------------
 # Spare map
 # ----------------------------------------------------------------------------
+SPARE_DOC = doc/spare_map$(if $(filter deming_lpm,$(BLOCK)),,_compact).rst
+
 spare-map: $(VIEW_ANCHOR)
-	SPARE_DB=$(VIEW_SOURCE)/6_final.odb SPARE_DOC=doc/spare_map.rst SPARE_VARIANT=$(FLOW_VARIANT) \
+	SPARE_DB=$(VIEW_SOURCE)/6_final.odb SPARE_DOC=$(SPARE_DOC) SPARE_VARIANT=$(FLOW_VARIANT) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/spare_map.tcl
 
 # ----------------------------------------------------------------------------

@@ -518,8 +518,8 @@ foreach channel {channel1 channel2} {
     set count 0
     foreach sinks $groups {
         lassign [centre $sinks] x y
-        set name clock_tap_${channel}_crossing_gates[expr {$count ? "_$count" : ""}]
         incr count
+        set name clock_tap_${channel}_crossing_gates[expr {$count > 1 ? "_group$count" : ""}]
         if {$channel eq "channel1"} {
             set net [repeat_along $name sg13g2_buf_16 $east [list [list $east_x $pin_y] [list $x $y]] $::crossing_step]
         } else {
