@@ -63,6 +63,75 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $net
 }
+
+# ----------------------------------------------------------------------------
+# Leaves across a channel
+# ----------------------------------------------------------------------------
+# For a gated net with a few registers scattered along a channel, the tree
+# builder can give one leaf registers 1,500 um apart (compact layout, run-29:
+# 339 ps of clock slew at the slow corner). The longest leaf of the frozen
+# layout spans 865 um and meets the slew target. A leaf whose registers span
+# more than 1,000 um keeps the neighbours nearest to it, and each other run
+# of neighbours along x, at most 150 um long, gets a leaf buffer of its own
+# on the same input net. The balance below takes up the difference.
+set leaf_span  1000.0
+set leaf_run   150.0
+set split_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [list $iterm {*}[pin_xy $iterm]]
+        if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
+    }
+    if {![llength $loads] || !$leaf} continue
+    set xs [lsort -real [lmap entry $loads { lindex $entry 1 }]]
+    set ys [lsort -real [lmap entry $loads { lindex $entry 2 }]]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $leaf_span} continue
+
+    set runs {}
+    set run {}
+    foreach entry [lsort -real -index 1 $loads] {
+        lassign $entry iterm x y
+        if {[llength $run] && $x - $run_x > $leaf_run} {
+            lappend runs $run
+            set run {}
+        }
+        if {![llength $run]} { set run_x $x }
+        lappend run $iterm
+    }
+    lappend runs $run
+
+    lassign [pin_xy $output] buffer_x buffer_y
+    set kept ""
+    foreach run $runs {
+        lassign [centre $run] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$kept eq "" || $distance < $kept_distance} {
+            set kept $run
+            set kept_distance $distance
+        }
+    }
+    # The new buffers join the leaf's input net within the fanout limit of
+    # eight, and else hang below the leaf buffer itself.
+    set input [[$inst findITerm A] getNet]
+    set fanout 0
+    foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} { incr fanout }
+    }
+    if {$fanout + [llength $runs] - 1 > 8} { set input [$output getNet] }
+    foreach run $runs {
+        if {$run eq $kept} continue
+        lassign [centre $run] x y
+        move_loads $run [clock_buffer clock_leaf_split_[incr split_leaves] sg13g2_buf_8 $x $y $input]
+    }
+}
+utl::report "Leaf buffers added for leaves across a channel: $split_leaves"
+
 detailed_placement
 utl::report "Leaf buffers moved beside their registers: $moved, with $repeaters repeaters"
 

@@ -22,3 +22,13 @@ export UTILIZATION_BAND = 0.50 0.596
 # Parasitic estimates
 # ----------------------------------------------------------------------------
 export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Routed, a lane-long net read about 0.15 ns slower than on the fitted
+# estimate: in run-29 the issue's credit path crossed the lanes twice and
+# lost 0.39 ns from global route to the routed extraction. Repair after the
+# tree and at global route keeps 0.25 ns of setup in hand, that loss less
+# the 0.16 ns that the ECO stage may leave to repair.
+export SETUP_SLACK_MARGIN = 0.25
