@@ -69,14 +69,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # For a gated net with a few registers scattered along a channel, the tree
 # builder can give one leaf registers 1,500 um apart (compact layout, run-29:
-# 339 ps of clock slew at the slow corner). The longest leaf of the frozen
-# layout spans 865 um and meets the slew target. A leaf whose registers span
-# more than 1,000 um keeps the neighbours nearest to it, and each other run
-# of neighbours along x, at most 150 um long, gets a leaf buffer of its own
-# on the same input net. The balance below takes up the difference.
+# 339 ps of clock slew at the slow corner). A leaf whose registers span more
+# than 1,000 um, or whose slowest clock pin slews more than 0.20 ns at the
+# slow corner on the placement estimate, keeps the neighbours nearest to it,
+# and each other run of neighbours along x, at most 150 um long, gets a leaf
+# buffer of its own on the same input net. The balance below takes up the
+# difference. In run-30 a leaf of 876 um with 0.245 ns on the estimate still
+# reached 297 ps at the typical corner routed; the frozen layout's longest
+# leaf spans 865 um, with 0.182 ns on its estimate and 130 ps routed.
 set leaf_span  1000.0
+set leaf_slew  0.20
 set leaf_run   150.0
 set split_leaves 0
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set output [$inst findITerm X]
@@ -91,7 +96,13 @@ foreach inst [$block getInsts] {
     if {![llength $loads] || !$leaf} continue
     set xs [lsort -real [lmap entry $loads { lindex $entry 1 }]]
     set ys [lsort -real [lmap entry $loads { lindex $entry 2 }]]
-    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $leaf_span} continue
+    set slew 0.0
+    foreach entry $loads {
+        set iterm [lindex $entry 0]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $leaf_span && $slew <= $leaf_slew} continue
 
     set runs {}
     set run {}
