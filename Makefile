@@ -54,7 +54,7 @@ STAMP_INPUTS_place     = $(STAMPS)/floorplan.md5 $(PLACE_TCL)
 STAMP_INPUTS_cts       = $(STAMPS)/place.md5 $(CTS_TCL)
 STAMP_INPUTS_grt       = $(STAMPS)/cts.md5 $(GRT_TCL)
 STAMP_INPUTS_route     = $(STAMPS)/grt.md5 $(ROUTE_TCL)
-STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(call block_files,eco_extract.tcl eco.tcl)
+STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(call block_files,eco_extract.tcl eco.tcl) $(wildcard $(BLOCK_DIR)/eco_clock.tcl)
 STAMP_INPUTS_gds       = $(STAMPS)/eco.md5 $(FINISH_TCL)
 
 $(STAMPS)/floorplan.md5: $(STAMPS)/synth.md5

@@ -32,3 +32,8 @@ export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/layer_rc.tcl
 # tree and at global route keeps 0.25 ns of setup in hand, that loss less
 # the 0.16 ns that the ECO stage may leave to repair.
 export SETUP_SLACK_MARGIN = 0.25
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+export ECO_CLOCK_TCL = $(COMPACT_DIR)/eco_clock.tcl
