@@ -180,7 +180,8 @@ report-stages: route
 	REPORT_STAGE=5_3_fillcell REPORT_SPEF=$(RESULTS)/5_4_eco_slow.spef $(ORFS) run RUN_SCRIPT=$(call block_files,report_paths.tcl) \
 	  RUN_LOG_NAME_STEM=report_paths_routed CORNERS=slow
 	for log in 3_place 4_cts 5_1_grt routed; do \
-	  grep -E '^[a-z_]+ +(WNS|no path)' $(LOGS)/report_paths_$$log.log | sed "s/^/$$log /" || exit 1; \
+	  grep -E '^[a-z_]+ +(WNS|no path)' $(LOGS)/report_paths_$$log.log > $(LOGS)/report_paths_$$log.groups || exit 1; \
+	  sed "s/^/$$log /" $(LOGS)/report_paths_$$log.groups; \
 	done
 
 # The final layout on sign-off's own slow extraction, copied out of its

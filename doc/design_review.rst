@@ -195,3 +195,94 @@ F8    The row sums of sections 7.2 and 7.4 left     low       Corrected.        
       wider than two macros and two 65 um lanes,
       not 41.4.
 ====  ============================================  ========  ============================================  ==============================
+
+Compact derivative
+==================
+
+The plan of the compact derivative, stepping A1's function on an outline at
+56% of the frozen design's final cell area, was reviewed by reading it
+against the landed design, its scripts and run records. The findings are
+listed below.
+
+====  ============================================  ========  ============================================  ==============================
+Id    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+C1    Nine rows cannot be cut. The fixed rows add   high      The bound stays at 2,343,300 um2 (56% at the  ``make compact-check-floorplan``
+      up to 213 and both channels take an even                frozen width, nine rows rounded up), and the  (outline against its plan),
+      number of rows, so the core keeps an odd                outline is ten rows fewer: 2,336,619 um2,     global route of run-29 without
+      count, and 355 - 9 = 346 is even. Row D's               56.6% on run-27's cells. Channel 1 then       overflow, sign-off's die area
+      rows would turn VDD to the macro (2.815 um              plans about 79.5% on grown cells.
+      needed, 2.61 um left). Eight rows fewer
+      gives 2,349,933 um2, over the bound.
+
+C2    The floorplan check held the frozen outline   high      Each layout's setup gives its outline and a   ``make check-floorplan`` and
+      and failed above 56%, so it failed the                  utilization band, which the floorplan         ``make compact-check-floorplan``
+      derivative by construction, and a 56% floor             stores as plan properties and the check       with their bad cases
+      would fail A0 at 53.2%.                                 reads. A0 keeps its outline and a ceiling of  (``tests/cases/floorplan_bad``,
+                                                              56%; the derivative has its own outline and   ``floorplan_bad_compact``)
+                                                              a band of 50% to 59.6%.
+
+C3    Once the flow and sign-off use the same       high      The target is global route against the        ``make compact-report-stages``
+      scaled extraction they agree by                         routed database on sign-off's extraction,     and
+      construction, while A0's nanosecond was lost            0.10 ns per path group, beside routed setup   ``compact-report-signoff-paths``
+      between the global route's estimate and the             no worse than -0.16 ns before the ECO. The    (runs/run-29.rst to run-32.rst)
+      routed wires (run-16: +0.049 ns at global               estimate's layer RC is fitted to the
+      route, -1.409 ns at the ECO's start).                   extraction (Deming-LPM Specification,
+                                                              section 13.5).
+
+C4    Random starts on A1's RTL conflict with the   medium    ``make random-start-a1`` runs the script on   ``make random-start-a1`` in CI
+      locked bench makefile, and pointed at A1's              A1's RTL with A0's run list and the A1
+      design file the reset filter picks two of               define, outside ``tb/``.
+      the four reset runs.
+
+C5    Two make targets write files that the         high      The derivative has its own power-source file  A0 and A1 rebuilt with the
+      released configurations read (the power                 (``signoff/deming_lpm_compact_power.toml``),  derivative's scripts (run-31),
+      sources that both include, the README's                 picture and spare map. A0 and A1 are          final DEF and GDS md5
+      picture of A0), and an md5 of A0's DEF                  rebuilt after the change and their final DEF  against run-27
+      alone would not catch a change there.                   and GDS compared with run-27's.
+====  ============================================  ========  ============================================  ==============================
+
+The derivative's own floorplan and flow decisions are listed below with the
+data that set them.
+
+====  ============================================  ============================================  ==============================
+Id    Decision                                      Reason                                        Covered by
+====  ============================================  ============================================  ==============================
+D1    Channel 1 gives all ten rows (104 to 94).     On run-27's final layout channel 1 stood at   global route of run-29 without
+                                                    64.0% and channel 2 at 49.6%, but channel     overflow, channel densities in
+                                                    2's height is set by the horizontal tracks    ``make compact-check-floorplan``
+                                                    of four macro pin edges, on which it
+                                                    overflowed at 36 rows (run-09).
+
+D2    The width stays 1,740.96 um.                  The lanes carry 131 and 146 crossings of      lane crossings in ``make
+                                                    229 usable tracks (run-27), and the global    compact-check-floorplan``
+                                                    route uses them at about 80% with Metal2
+                                                    held back by 45%; held back by 65% they
+                                                    overflowed. A narrower core would take
+                                                    lane tracks first.
+
+D3    The estimates use layer RC fitted to the      On run-27 the platform's Metal5               runs/run-29.rst (table by stage
+      extraction.                                   capacitance was 2.7 times under the           and group)
+                                                    extraction and explained 99% of the gap of
+                                                    91.7 pF between the global route's estimate
+                                                    and the routed nets. Detours and layer
+                                                    assignment were not a cause.
+
+D4    More than eight lane-crossing clock gates in  With the fitted estimates the placer put      ``make compact-report-clock``,
+      a channel take one tap line a group of        nine gated groups of channel 1 partly in      sign-off's clock checks
+      eight.                                        channel 2 (A0 has six), over the Liberty
+                                                    fanout limit of one tap.
+
+D5    The tree and global-route repair keep         Run-29's credit path crossed the lanes        runs/run-30.rst (routed setup
+      0.25 ns of setup in hand.                     twice and lost 0.39 ns from global route to   before the ECO)
+                                                    the routed extraction, of which the ECO may
+                                                    leave 0.16 ns.
+
+D6    A clock leaf that spans more than 1,000 um    Walk 3's scattered registers got leaves of    sign-off's clock slew check,
+      or slews more than 0.20 ns at the slow        up to 1,507 um (264 ps at typical, run-29)    ``make compact-report-clock``
+      corner on the estimate is split into runs     and one of 876 um (297 ps, run-30). A0's      (runs/run-32.rst,
+      of neighbours with a buffer each, and in      leaves stay under both bounds (865 um,        runs/run-33.rst)
+      the ECO stage a register over 0.15 ns on      0.182 ns). One leaf round ``u_level0``
+      the extraction gets a leaf of its own.        stayed under both and reached 200 ps
+                                                    (run-32).
+====  ============================================  ============================================  ==============================

@@ -211,3 +211,36 @@ The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
 path that change 2 loads (A0: +0.078 ns on the walk). The walk change
 (change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
 corner on the flow's extraction (run-27), beside A0's +0.465 ns.
+
+10. Compact derivative
+======================
+
+The compact derivative ``deming_lpm_compact`` is stepping A1's function on a
+die ten cell rows lower, as an all-layer layout of its own (Deming-LPM
+Specification, section 13). It has A1's ports, port timing, register map and
+``ID`` (0x4C50_4D11), so software and the chip's logic treat it as A1. The
+boundary differs from A0's in the points listed below, taken from the placed
+designs of run-27 (A0) and run-29 (the derivative).
+
+=====================  ===================================  ===================================
+Item                   A0 and A1                            Derivative
+=====================  ===================================  ===================================
+die                    1,761.12 x 1,364.58 um               1,761.12 x 1,326.78 um
+west pins, y           241.5 to 596.0 um                    266.7 to 558.2 um
+east pins, y           260.8 to 574.1 um                    240.7 to 558.2 um
+north pins             y 1,364.2 um, x 887.5 to 966.2 um    y 1,326.4 um, x 877.0 to 966.2 um
+south pins             x 10.1 to 1,673.8 um                 the same positions
+TopMetal1 stripes      every 75.6 um across the die         the same x positions, 37.8 um
+                                                            shorter
+=====================  ===================================  ===================================
+
+Each port keeps its edge, and the pin placer orders the pins along it by the
+placed logic, so a port's position along its edge differs between the
+layouts. The chip takes the positions from each layout's LEF. The IR-drop
+feed points of the derivative are in
+``signoff/deming_lpm_compact_power.toml``, at the same 150 um pitch. The
+derivative's ``core_clk`` tree is later than A0's: on the views of run-32
+(commit b6f50f9, ``build/compact/views/base/clock_insertion.txt``) its
+register mean is 2.667 ns slow, 1.681 ns typical and 1.134 ns fast, and the
+chip's tree must balance that insertion delay for this layout. Its
+sign-off state is given in the README with the run that made it.

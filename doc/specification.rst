@@ -939,3 +939,221 @@ counted them too. The outline is therefore the second row, a core of
 1,740.96 x 1,341.90 um (aspect ratio 1.30) in a die of 1,761.12 x 1,364.58 um,
 which gives 56% with the routed cells. From run-07 on, the block is built on
 this outline, and ``make check-floorplan`` fails on any other core or die.
+
+13. Compact derivative
+======================
+
+13.1 Function and setup
+-----------------------
+
+The compact derivative ``deming_lpm_compact`` is stepping A1's function on a
+smaller outline. It is synthesized from the A0 RTL with the A1 patch of
+``eco/`` applied and built as an ordinary all-layer layout, so no spare cell
+is taken by a change and its own spares stay free for a metal-only respin.
+Its software view is A1's (Deming-LPM Interface Specification, section 3.2),
+and its testbench is A1's. The macros, clocks, modes, ports and pin edges,
+layers, power grid, IR-drop limit, scan and spare rules are those of
+sections 3 to 9. Its sign-off configuration is
+``signoff/deming_lpm_compact.toml`` under its own locked limits, which add
+the outline goal of at most 2,343,300 um2 of die.
+
+The flow setup ``flow/deming_lpm_compact/config.mk`` takes deming_lpm's and
+changes the outline, the utilization band of the floorplan check and the
+parasitic estimates (section 13.5). The folder holds only the files in
+which the derivative differs, and every other flow script is deming_lpm's,
+which finds its objects by query and follows the new outline.
+
+13.2 Outline
+------------
+
+The frozen design's final cell area is 577,182 um2 (run-27), 53.2% of the
+1,085,895 um2 outside the macros. At 56% those cells need 1,030,682 um2, so
+the core loses 55,213 um2, or 31.71 um of height at the frozen width, nine
+rows rounded up. The fixed rows of the stack (the empty row, two strips, four
+macro slots of 52 rows and the spacer) add up to 213, and both channels take
+an even number of rows, so the core keeps an odd row count. Nine rows fewer
+would leave 346 rows, and row D would then turn a VDD edge to its macros,
+which needs 2.815 um against the 2.61 um of a slot. Eight rows fewer gives a
+die of 2,349,933 um2, over the bound. The outline is therefore ten rows
+fewer, as listed below.
+
+==============================  ======================  ======================
+Figure                          deming_lpm              deming_lpm_compact
+==============================  ======================  ======================
+core                            1,740.96 x 1,341.90 um  1,740.96 x 1,304.10 um
+rows                            355                     345
+die                             1,761.12 x 1,364.58 um  1,761.12 x 1,326.78 um
+die area                        2,403,189 um2           2,336,619 um2
+area outside the macros         1,085,895 um2           1,020,078 um2
+utilization, run-27's cells     53.2%                   56.6%
+aspect ratio of the die         1.29                    1.33
+==============================  ======================  ======================
+
+The width stays at the frozen 1,740.96 um. The lanes carry 131 and 146
+crossings of their 229 usable tracks (run-27), and the global route uses
+them at about 80% with Metal2 held back by 45% (section 7.5). A narrower core
+would take lane tracks before it saved the area of a row.
+
+13.3 Row stack and channels
+---------------------------
+
+The rows come from channel 1. On run-27's final layout channel 1 stood at
+64.0% and channel 2 at 49.6% (``make check-floorplan`` on the final
+database), but channel 2's height is set by the horizontal tracks of four
+macro pin edges, on which it overflowed at 36 rows (run-09), not by its
+cells. The strips, the spacer and the empty row are set by the spare reach
+and the well rules (sections 7.3 and 7.7). Channel 2 is sized by the same
+rule as in section 7.4 and comes out at 38 rows again, and channel 1 takes
+the rest, 94 rows. The stack is listed below, from the south, in core
+coordinates.
+
+==========  ==================================================  ====  ==========  ==================
+Row         Contents                                            Orn.  Pins face   Core y (um)
+==========  ==================================================  ====  ==========  ==================
+strip       one cell row of spare groups, above an empty row                      3.78 to 7.56
+A           ``u_label`` west, ``u_nexthop`` east                MX    channel 1   10.17 to 201.51
+channel 1   key queue, issue, ``u_level0`` at the west end      R0                204.12 to 559.44
+            (R0, rows 106 to 137), label stage, walks 0, 1
+            and 6, next hop, result, credits
+B           ``u_node1`` west, ``u_node6`` east                  R0    channel 1   562.05 to 753.39
+spacer      two cell rows of spare groups                                         756.00 to 763.56
+C           ``u_node2`` west, ``u_node5`` east                  MX    channel 2   766.17 to 957.51
+channel 2   walks 2 to 5, update engine, APB interface under                      960.12 to 1103.76
+            the north pins
+D           ``u_node3`` at the west core edge, ``u_node4`` at   R0    channel 2   1106.37 to 1297.71
+            the east core edge
+strip       one cell row of spare groups                                          1300.32 to 1304.10
+==========  ==================================================  ====  ==========  ==================
+
+The channels are listed below with the planned density, the grown cell
+area (synthesized area times 1.2) over the room left by the pin keep-outs
+and ``u_level0``, and the density that ``make compact-check-floorplan``
+measures on the placed design, over the free area of the channel.
+
+==========  ========================  ===================  ==========  ====================
+Channel     Height                    Grown cell area      Planned     Placed (run-29)
+==========  ========================  ===================  ==========  ====================
+channel 1   94 rows, 355.32 um        0.411 mm2            79.6%       65.5%
+channel 2   38 rows, 143.64 um        0.121 mm2            60%         56.4%
+==========  ========================  ===================  ==========  ====================
+
+On the frozen outline channel 1 planned 70.5% and reached 64.0% on the
+final layout. The ten rows raise its final density to about 71% for the
+same cells, which the global route judges (section 13.6).
+
+13.4 Lanes, pins and spares
+---------------------------
+
+The lanes, the pin edges and the spare rules are those of sections 7.5 to
+7.7, and the scripts place them from the new row stack. On the placed
+design of run-29 the lanes carry 115 crossings in the west and 152 in the
+east, against 229 usable tracks each. The pins keep their edges, and the
+pin placer orders them along each edge by the placed logic (Deming-LPM
+Integration Notes, section 10). The spare plan gives 520 groups with
+33,229 um2 of cells (67 grid groups, against 80 on the frozen outline),
+and the farthest core point is 99.2 um from a group. That is 5.6% of the
+final cell area against the 3% required. The count follows from the
+spacing that the reach needs (99.2 um against 100 um), not from the share.
+
+13.5 Parasitic estimates
+------------------------
+
+The flow's placement, tree and global-route repair time the design on
+estimated parasitics, and sign-off on the extraction with the kit's rules,
+capacitance times 1.12 at the slow corner and 0.88 at the fast corner. On
+the frozen design the estimate was far from the extraction: the ECO stage
+of run-27 started at -0.920 ns where global route had ended with timing
+met. The nets of run-27 were compared one by one (run-29): Metal5, which
+carries the long horizontal runs over the channels and the macros, has
+2.7 times the platform's capacitance per micrometre in the extraction,
+because the platform leaves out the coupling of dense lanes and trunks,
+and that alone accounts for 99% of the gap. Detours and layer assignment
+are not a cause. The derivative's estimates therefore use the values below,
+fitted per layer to the routed nets over 200 um of run-27, at the slow
+corner with sign-off's factor (``flow/deming_lpm_compact/layer_rc.tcl``).
+
+=======  ========================  ===========================  ===================
+Layer    Platform C (fF/um)        Fitted C, slow (fF/um)       R (ohm/um)
+=======  ========================  ===========================  ===================
+Metal2   0.169                     0.145                        0.44 (platform 2.54)
+Metal3   0.183                     0.198                        0.44 (platform 1.54)
+Metal4   0.166                     0.190                        0.44 (platform 0.63)
+Metal5   0.086                     0.230                        0.44 (platform 0.68)
+vias     n/a                       n/a                          20 (platform 2)
+=======  ========================  ===========================  ===================
+
+The fast corner takes the same values times 0.88 / 1.12. Two targets hold
+the flow to sign-off: the worst path of each group at global route within
+0.10 ns of the routed database on the extraction, and routed setup before
+the ECO stage no worse than -0.16 ns (2% of the period), so that the
+scripted ECO repairs only the last violations. ``make report-stages`` gives
+the worst path of each group at placement, after the tree and at global
+route on the flow's estimates and on the routed database on the extraction
+that the ECO reads, and ``make report-signoff-paths`` the final layout on
+sign-off's own slow extraction. Run-29 met the first target in five of nine
+groups and routed at -0.235 ns. The rest of its loss lay on lane crossings
+of about 2 mm, whose routed delay exceeded the estimate by 0.15 ns each
+with their loads matched, so the tree and global-route repair keep 0.25 ns
+of setup in hand.
+
+13.6 Clock tree
+---------------
+
+The tree is the structure of section 8.2, laid out by the same scripts from
+the new outline: the root at the west pin, hubs in the thirds of channel 1
+and the halves of channel 2, taps at the centres of their sinks, strong
+buffers at the gates, split gated nets with their far part through the
+nearer lane window, and SRAM clock buffers within their bounds. Two rules
+were added for the derivative, and neither acts on the frozen layout:
+
+* More than eight gates whose nets cross a lane from one channel take one
+  tap line a group of eight, within the fanout limit. Channel 1 has nine
+  such gates in the derivative and six in A0.
+* A leaf whose registers span more than 1,000 um, or whose slowest clock
+  pin slews more than 0.20 ns at the slow corner on the placement
+  estimate, keeps its nearest run of neighbours, and each other run along x
+  (at most 150 um) gets a leaf buffer of its own. The tree builder gave
+  walk 3's scattered registers in channel 2 a leaf 1,507 um long, which
+  reached 264 ps of clock slew at typical (run-29), and one of 876 um that
+  reached 297 ps (run-30). The frozen layout's longest leaf spans 865 um
+  and slews 0.182 ns on its estimate.
+
+The tree's figures on the final layout of run-32 (``make
+compact-report-clock``) are listed below against the targets of section
+8.2, with A0's from run-27.
+
+===========================================  ==========  ==========  ==========
+Quantity at the slow corner                  Target      A0          Derivative
+===========================================  ==========  ==========  ==========
+mean ``core_clk`` insertion delay            2.5 ns      2.44 ns     2.66 ns
+port registers from their mean               150 ps      192 ps      181 ps
+spread of the ungated registers              0.35 ns     0.277 ns    0.273 ns
+spread of the gated registers                0.40 ns     0.410 ns    0.553 ns
+clock pin slew, typical corner               150 ps      130 ps      96 ps
+===========================================  ==========  ==========  ==========
+
+The derivative misses the insertion delay, the port-register and the gated
+spread targets, within the sign-off limit of 300 ps at the port registers.
+With the fitted estimates the tree's wires time slower than on the
+platform's, so the tree is balanced to a later branch (2.80 ns on global
+routes, A0 2.23 ns), and walk 2 and walk 3's gated nets, split across the
+lanes, are the latest. The clock pin slew is that of run-33, after the ECO
+stage's rule below; run-32 read 200 ps on one register.
+
+A leaf can still slew more routed than its estimate: in run-32 a leaf of
+the level-0 read word ran round ``u_level0`` to one register and reached
+200 ps at typical. The ECO stage therefore moves every register whose clock
+pin slews more than 0.15 ns at the slow corner on the extraction to a leaf
+buffer of its own on its leaf's input net
+(``flow/deming_lpm_compact/eco_clock.tcl``). In run-33 that moved the one
+register, and the worst clock pin then slews 96 ps at typical.
+
+13.7 Closure
+------------
+
+The derivative closes on the flow's own repair: in run-32 the routed
+database started the ECO stage at +0.195 ns of setup, and the ECO had only
+four nets to reroute for hold and, in run-33, one register to move for its
+clock slew. The figures of the sign-off run and the
+open items are in the README, with the runs that made them
+(``runs/run-28.rst`` to ``runs/run-33.rst``).

@@ -41,6 +41,12 @@ run-24    4dd0a8a     A1 layout trials [14]    +0.012    0.000     +0.027   --  
 run-25    4dd0a8a     release run [15]         +0.078    0.000     +0.025   0           0        577,182
 run-26    ab10cd1     A1 layout trials [16]    +0.037    0.000     +0.027   --          0        577,182
 run-27    b1f5e0a     release run [17]         +0.078    0.000     +0.025   0           0        577,182
+run-28    [18]        compact, global route    -0.141    --        --       0           --       --
+run-29    f7902be     compact, sign-off [19]   +0.102    0.000     +0.035   0           0        591,318
+run-30    72d1da5     compact, sign-off [19]   +0.420    0.000     +0.036   0           0        591,663
+run-31    b6f50f9     A0 and A1 rebuilt [20]   --        --        --       --          --       --
+run-32    b6f50f9     compact, sign-off [19]   +0.195    0.000     +0.047   0           0        591,799
+run-33    6f70250     compact, ECO [21]        +0.195    0.000     +0.047   0           0        591,823
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -147,3 +153,29 @@ Records:
   antenna net; change 3 sets the stepping in ``ID``.
 * ``run-27.rst``: the release run of release 1.2; both steppings signed
   off; recorded in ``signoff.csv``.
+* ``run-28.rst``: the compact derivative on the platform's estimates, to
+  global route.
+* ``run-29.rst``: the cause of the lost nanosecond; the compact derivative
+  on fitted estimates, through sign-off (clock slew).
+* ``run-30.rst``: repair margin and long leaves split; routed setup met
+  before the ECO; one leaf's slew left.
+* ``run-31.rst``: the steppings rebuilt with the shared scripts; final DEF
+  and GDS equal to run-27's.
+* ``run-32.rst``: leaves split by slew too; one clock pin left; recorded in
+  ``signoff.csv``.
+* ``run-33.rst``: the clock rule in the ECO stage; the compact derivative
+  passes sign-off.
+
+[18] The compact derivative on the platform's estimates, on the working tree
+before commit b54f124; WNS is the flow's at global route.
+
+[19] The compact derivative (``deming_lpm_compact``), from ``make
+signoff-compact`` on a working build. Figures from sign-off; cell area from
+the floorplan check on the final database.
+
+[20] Final DEF equal to run-27's and GDS equal by content, for both
+steppings (``run-31.rst``); no sign-off run.
+
+[21] Run-32's routed database through the ECO stage with the clock rule and
+sign-off, by hand in a folder of its own (``run-33.rst``); SIGNOFF PASS.
+Cell area from sign-off.
