@@ -225,7 +225,7 @@ C2    The floorplan check held the frozen outline   high      Each layout's setu
 C3    Once the flow and sign-off use the same       high      The target is global route against the        ``make compact-report-stages``
       scaled extraction they agree by                         routed database on sign-off's extraction,     and
       construction, while A0's nanosecond was lost            0.10 ns per path group, beside routed setup   ``compact-report-signoff-paths``
-      between the global route's estimate and the             no worse than -0.16 ns before the ECO. The    (runs/run-29.rst to run-32.rst)
+      between the global route's estimate and the             no worse than -0.16 ns before the ECO. The    (runs/run-29.rst to run-34.rst)
       routed wires (run-16: +0.049 ns at global               estimate's layer RC is fitted to the
       route, -1.409 ns at the ECO's start).                   extraction (Deming-LPM Specification,
                                                               section 13.5).
@@ -236,10 +236,10 @@ C4    Random starts on A1's RTL conflict with the   medium    ``make random-star
       the four reset runs.
 
 C5    Two make targets write files that the         high      The derivative has its own power-source file  A0 and A1 rebuilt with the
-      released configurations read (the power                 (``signoff/deming_lpm_compact_power.toml``),  derivative's scripts (run-31),
-      sources that both include, the README's                 picture and spare map. A0 and A1 are          final DEF and GDS md5
-      picture of A0), and an md5 of A0's DEF                  rebuilt after the change and their final DEF  against run-27
-      alone would not catch a change there.                   and GDS compared with run-27's.
+      released configurations read (the power                 (``signoff/deming_lpm_compact_power.toml``),  derivative's scripts (run-31
+      sources that both include, the README's                 picture and spare map. A0 and A1 are          and release run-34), final
+      picture of A0), and an md5 of A0's DEF                  rebuilt after the change and their final DEF  DEF md5 and GDS against
+      alone would not catch a change there.                   and GDS compared with run-27's.               run-27
 ====  ============================================  ========  ============================================  ==============================
 
 The derivative's own floorplan and flow decisions are listed below with the
@@ -281,7 +281,7 @@ D5    The tree and global-route repair keep         Run-29's credit path crossed
 D6    A clock leaf that spans more than 1,000 um    Walk 3's scattered registers got leaves of    sign-off's clock slew check,
       or slews more than 0.20 ns at the slow        up to 1,507 um (264 ps at typical, run-29)    ``make compact-report-clock``
       corner on the estimate is split into runs     and one of 876 um (297 ps, run-30). A0's      (runs/run-32.rst,
-      of neighbours with a buffer each, and in      leaves stay under both bounds (865 um,        runs/run-33.rst)
+      of neighbours with a buffer each, and in      leaves stay under both bounds (865 um,        runs/run-33.rst, run-34.rst)
       the ECO stage a register over 0.15 ns on      0.182 ns). One leaf round ``u_level0``
       the extraction gets a leaf of its own.        stayed under both and reached 200 ps
                                                     (run-32).

@@ -239,8 +239,8 @@ placed logic, so a port's position along its edge differs between the
 layouts. The chip takes the positions from each layout's LEF. The IR-drop
 feed points of the derivative are in
 ``signoff/deming_lpm_compact_power.toml``, at the same 150 um pitch. The
-derivative's ``core_clk`` tree is later than A0's: on the views of run-32
-(commit b6f50f9, ``build/compact/views/base/clock_insertion.txt``) its
+derivative's ``core_clk`` tree is later than A0's: on the views of run-34
+(commit 8403836, ``build/compact/views/base/clock_insertion.txt``) its
 register mean is 2.667 ns slow, 1.681 ns typical and 1.134 ns fast, and the
 chip's tree must balance that insertion delay for this layout. Its
 sign-off state is given in the README with the run that made it.

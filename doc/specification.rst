@@ -1118,7 +1118,7 @@ were added for the derivative, and neither acts on the frozen layout:
   reached 297 ps (run-30). The frozen layout's longest leaf spans 865 um
   and slews 0.182 ns on its estimate.
 
-The tree's figures on the final layout of run-32 (``make
+The tree's figures on the final layout of the release run, run-34 (``make
 compact-report-clock``) are listed below against the targets of section
 8.2, with A0's from run-27.
 
@@ -1137,23 +1137,25 @@ spread targets, within the sign-off limit of 300 ps at the port registers.
 With the fitted estimates the tree's wires time slower than on the
 platform's, so the tree is balanced to a later branch (2.80 ns on global
 routes, A0 2.23 ns), and walk 2 and walk 3's gated nets, split across the
-lanes, are the latest. The clock pin slew is that of run-33, after the ECO
-stage's rule below; run-32 read 200 ps on one register.
+lanes, are the latest. The clock pin slew is the one after the ECO stage's
+rule below; without that rule the same tree read 200 ps on one register
+(run-32).
 
 A leaf can still slew more routed than its estimate: in run-32 a leaf of
 the level-0 read word ran round ``u_level0`` to one register and reached
 200 ps at typical. The ECO stage therefore moves every register whose clock
 pin slews more than 0.15 ns at the slow corner on the extraction to a leaf
 buffer of its own on its leaf's input net
-(``flow/deming_lpm_compact/eco_clock.tcl``). In run-33 that moved the one
-register, and the worst clock pin then slews 96 ps at typical.
+(``flow/deming_lpm_compact/eco_clock.tcl``). In run-33 and in the release run
+(run-34) that moved the one register, and the worst clock pin then slews
+96 ps at typical.
 
 13.7 Closure
 ------------
 
-The derivative closes on the flow's own repair: in run-32 the routed
-database started the ECO stage at +0.195 ns of setup, and the ECO had only
-four nets to reroute for hold and, in run-33, one register to move for its
-clock slew. The figures of the sign-off run and the
-open items are in the README, with the runs that made them
-(``runs/run-28.rst`` to ``runs/run-33.rst``).
+The derivative closes on the flow's own repair: in the release run
+(run-34) the routed database started the ECO stage at +0.195 ns of setup,
+and the ECO inserted one hold buffer, gave one register a leaf buffer of
+its own for its clock slew and routed 15 nets again. The figures of the sign-off run and the open items are
+in the README, with the runs that made them (``runs/run-28.rst`` to
+``runs/run-34.rst``).

@@ -47,6 +47,7 @@ run-30    72d1da5     compact, sign-off [19]   +0.420    0.000     +0.036   0   
 run-31    b6f50f9     A0 and A1 rebuilt [20]   --        --        --       --          --       --
 run-32    b6f50f9     compact, sign-off [19]   +0.195    0.000     +0.047   0           0        591,799
 run-33    6f70250     compact, ECO [21]        +0.195    0.000     +0.047   0           0        591,823
+run-34    8403836     release run [22]         +0.078    0.000     +0.025   0           0        577,182
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -165,6 +166,8 @@ Records:
   ``signoff.csv``.
 * ``run-33.rst``: the clock rule in the ECO stage; the compact derivative
   passes sign-off.
+* ``run-34.rst``: the release run of release 1.3; both steppings and the
+  compact derivative signed off; recorded in ``signoff.csv``.
 
 [18] The compact derivative on the platform's estimates, on the working tree
 before commit b54f124; WNS is the flow's at global route.
@@ -179,3 +182,8 @@ steppings (``run-31.rst``); no sign-off run.
 [21] Run-32's routed database through the ECO stage with the clock rule and
 sign-off, by hand in a folder of its own (``run-33.rst``); SIGNOFF PASS.
 Cell area from sign-off.
+
+[22] Both steppings and the compact derivative from an empty ``build/``;
+figures of A0, equal to run-27's. A1 gave run-27's figures too, and the
+derivative setup +0.195 ns, hold +0.047 ns, 0 DRC markers and 591,823 um2
+of cells; all three configurations passed sign-off (``run-34.rst``).

@@ -34,16 +34,16 @@ deming_lpm-a1,wire_length_um,2.35436e+06
 deming_lpm_compact,bench_cycles,62886
 deming_lpm_compact,bench_pass_latency_cycles,18
 deming_lpm_compact,bench_pass_rate_permille,1000
-deming_lpm_compact,cell_area_um2,591799
+deming_lpm_compact,cell_area_um2,591823
 deming_lpm_compact,core_area_um2,2.27039e+06
 deming_lpm_compact,die_area_um2,2.33662e+06
 deming_lpm_compact,excepted_endpoints,1610
 deming_lpm_compact,exceptions,16
-deming_lpm_compact,hold_slack_ns,0.047498
+deming_lpm_compact,hold_slack_ns,0.047435
 deming_lpm_compact,max_delays_ns,8
 deming_lpm_compact,period_ns,8
-deming_lpm_compact,power_mw,24.0876
-deming_lpm_compact,setup_slack_ns,0.194792
+deming_lpm_compact,power_mw,24.083
+deming_lpm_compact,setup_slack_ns,0.194523
 deming_lpm_compact,synth_cells,20106
 deming_lpm_compact,timed_endpoints,18721
-deming_lpm_compact,wire_length_um,2.44355e+06
+deming_lpm_compact,wire_length_um,2.44271e+06
