@@ -45,7 +45,9 @@ all: views views-a1 compact-views
 # ----------------------------------------------------------------------------
 # A stamp holds the checksum of a stage's inputs and the stamp of the stage
 # before it. It is rewritten only when that checksum changes, so a stage
-# reruns for changed content and never for a touched file.
+# reruns for changed content and never for a touched file. The inputs are
+# named relative to the checkout, so that a second checkout whose build/
+# links to this one's finds the same stamps.
 STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
 
 STAMP_INPUTS_synth     = $(RTL) $(SDC) $(SETUP)
@@ -67,7 +69,7 @@ $(STAMPS)/gds.md5:       $(STAMPS)/eco.md5
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(STAMP_INPUTS_$*) | md5sum > $@.new
+	@md5sum $(patsubst $(CURDIR)/%,%,$(STAMP_INPUTS_$*)) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 FORCE:
