@@ -23,21 +23,28 @@ global_connect
 # buffer is fixed at the free site nearest its registers instead, with a
 # repeater half way when its driver is far from there too. The placement
 # procedures are clock_trunk.tcl's.
+# Input pins on a leaf buffer's output net, or none where a load is not a
+# register.
+proc leaf_loads {inst} {
+    if {![string match clkbuf_* [$inst getName]]} { return {} }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} { return {} }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} { return {} }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
 set leaf_reach 150.0
 set moved 0
 set repeaters 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [leaf_loads $inst]
+    if {![llength $loads]} continue
     set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL"} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend loads $iterm
-        if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
-    }
-    if {![llength $loads] || !$leaf} continue
     lassign [centre $loads] x y
     lassign [pin_xy $output] driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
@@ -83,17 +90,9 @@ set leaf_run   150.0
 set split_leaves 0
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [lmap iterm [leaf_loads $inst] { list $iterm {*}[pin_xy $iterm] }]
+    if {![llength $loads]} continue
     set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL"} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend loads [list $iterm {*}[pin_xy $iterm]]
-        if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
-    }
-    if {![llength $loads] || !$leaf} continue
     set xs [lsort -real [lmap entry $loads { lindex $entry 1 }]]
     set ys [lsort -real [lmap entry $loads { lindex $entry 2 }]]
     set slew 0.0
