@@ -163,3 +163,18 @@ The release folder's intermediate databases of the derivative (placement
 to routing) are no longer this run's, as described above, so a stage
 reread from them would not reproduce this run's figures. The steppings'
 build was not touched.
+
+5. Rebuild after the leaf procedure
+===================================
+
+The two leaf loops of ``flow/deming_lpm/post_cts.tcl`` were then made to
+share one procedure (``leaf_loads``). A clean clone of that change was
+built from an empty ``build/`` to GDS for A0, A1 and the derivative
+(``make gds a1-layout`` and ``make compact-gds``, eight threads each). The
+tree step reported the same counts (A0: 40 leaf buffers moved with 9
+repeaters and no leaf split; the derivative: 56 moved with 17 repeaters
+and 7 leaves split), and the final DEF files have run-34's md5 (A0
+7b4d9872..., A1 e0395dd3..., derivative 66a4f90a...). KLayout's
+``strmcmp`` found each GDS equal to run-34's, and it reports A0's GDS
+against A1's as different. Sign-off was not run again on that build.
+
