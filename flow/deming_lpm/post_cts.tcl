@@ -16,13 +16,8 @@ foreach entry $::sram_clock_buffers {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Leaf buffers beside their registers
+# Leaf loads
 # ----------------------------------------------------------------------------
-# Where the legalizer found no room at a leaf buffer's cluster, it moved the
-# buffer up to 650 um away, and the leaf net broke the slew limit. Such a
-# buffer is fixed at the free site nearest its registers instead, with a
-# repeater half way when its driver is far from there too. The placement
-# procedures are clock_trunk.tcl's.
 # Input pins on a leaf buffer's output net, or none where a load is not a
 # register.
 proc leaf_loads {inst} {
@@ -38,6 +33,14 @@ proc leaf_loads {inst} {
     return $loads
 }
 
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ----------------------------------------------------------------------------
+# Where the legalizer found no room at a leaf buffer's cluster, it moved the
+# buffer up to 650 um away, and the leaf net broke the slew limit. Such a
+# buffer is fixed at the free site nearest its registers instead, with a
+# repeater half way when its driver is far from there too. The placement
+# procedures are clock_trunk.tcl's.
 set leaf_reach 150.0
 set moved 0
 set repeaters 0
