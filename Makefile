@@ -243,13 +243,14 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -v
 
 include scripts/checks.mk
+include scripts/memory_test.mk
 include eco/a1.mk
 include flow/deming_lpm_compact/compact.mk
 include flow/deming_lpm/a1.mk
 include tb/tb.mk
 
 ci: model-selftest function function-a1 random-start random-start-bad random-start-a1 ci-flow early scan-shift scan-shift-bad xprop xprop-bad \
-    compact-ci-flow compact-early
+    memory-test memory-test-bad compact-ci-flow compact-early
 
 # IR-drop feed points follow the TopMetal1 stripes of the grid.
 power-sources: $(RESULTS)/2_floorplan.odb
