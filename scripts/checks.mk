@@ -8,7 +8,7 @@ SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 SCAN_CUT      ?= 3
 SCAN_WORK     ?= $(CHECKS)/scan_shift
 
-.PHONY: scan-shift scan-shift-bad xprop xprop-bad
+.PHONY: scan-shift scan-shift-bad scan-report xprop xprop-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -35,6 +35,17 @@ scan-shift-bad: $(SCAN_DB)
 	    | grep -v '^FAIL chain $(SCAN_CUT):'; then \
 	  echo "scan-shift-bad: FAIL, chains other than $(SCAN_CUT) failed to shift"; exit 1; fi
 	@echo "scan-shift-bad: PASS, the check failed on chain $(SCAN_CUT) cut at scan_in[$(SCAN_CUT)]"
+
+# Registers at the macro pins by chain, for the test program
+SCAN_REPORT_DB   ?= $(RESULTS)/6_final.odb
+SCAN_REPORT_WORK ?= $(CHECKS)/scan_report
+
+scan-report: $(SCAN_REPORT_DB)
+	mkdir -p $(SCAN_REPORT_WORK)
+	rm -f $(SCAN_REPORT_WORK)/deming_lpm.v
+	SCAN_DB=$(SCAN_REPORT_DB) SCAN_NETLIST=$(SCAN_REPORT_WORK)/deming_lpm.v \
+	  openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(SCAN_REPORT_WORK)/write_verilog.log 2>&1
+	python3 scripts/scan_report.py $(SCAN_REPORT_WORK)/deming_lpm.v
 
 # ----------------------------------------------------------------------------
 # Reset X propagation

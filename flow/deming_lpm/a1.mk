@@ -21,7 +21,7 @@ A1_SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 A1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach m,$(A1_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
-.PHONY: a1-layout a1-check a1-synth a1-equiv signoff-a1 views-a1 scan-shift-a1
+.PHONY: a1-layout a1-check a1-synth a1-equiv signoff-a1 views-a1 scan-shift-a1 scan-report-a1
 
 # ----------------------------------------------------------------------------
 # ECO stage
@@ -84,3 +84,6 @@ views-a1: $(A1_RESULTS)/6_final.gds
 # The spare flop that the change takes keeps its scan position.
 scan-shift-a1: $(A1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(A1_RESULTS)/6_final.odb SCAN_WORK=$(CHECKS)/scan_shift_a1
+
+scan-report-a1: $(A1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-report SCAN_REPORT_DB=$(A1_RESULTS)/6_final.odb SCAN_REPORT_WORK=$(CHECKS)/scan_report_a1
