@@ -9,7 +9,8 @@ Deming-LPM Integration Notes
 Deming-LPM is placed twice on the chip, once for each traffic direction. Each
 instance sits between the parser, which sends it keys, and the header editor,
 which takes its results and returns credits, and it is configured over APB.
-These notes give what the chip must provide around one instance. Ports, word
+These notes give what the chip must provide around one instance and how
+the instance is tested in production. Ports, word
 formats and registers are defined in the Deming-LPM Interface Specification,
 and the floorplan and timing budgets in the Deming-LPM Specification.
 
@@ -155,28 +156,383 @@ chip routes over the block only on TopMetal2.
 7. Scan
 =======
 
-The slice has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Seven
-are clocked by ``core_clk`` and one by ``apb_clk``, and the scan insertion
-report gives which chain is on which clock and its length. No chain within the
-block mixes clocks, so the block has no lockup latches. A chip that joins
-chains of different clocks must add its own lockup latches at the joins.
+7.1 Chains and controls
+-----------------------
 
-The test controls are listed below.
+The slice has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+and every flop is on one of them. Seven are clocked by ``core_clk`` and one
+by ``apb_clk``. Their lengths on the final layouts of run-34 are listed
+below (``make scan-shift``, which traces each chain and shifts a pattern
+through it).
 
-=========  ===========  =============  =======================================
-Mode       ``scan_en``  ``test_mode``  Tester
-=========  ===========  =============  =======================================
-func       0            0              scan ports static
-shift      1            1              both clock pins at 25 MHz, resets held
-                                       high
-=========  ===========  =============  =======================================
+=====  ============  ==========  ==========
+Chain  Clock         A0 and A1   Compact
+=====  ============  ==========  ==========
+0      ``core_clk``  615         614
+1      ``core_clk``  616         613
+2      ``core_clk``  615         614
+3      ``core_clk``  615         613
+4      ``core_clk``  615         614
+5      ``core_clk``  615         614
+6      ``core_clk``  616         613
+7      ``apb_clk``   156         156
+=====  ============  ==========  ==========
+
+The longest chain sets a load of 616 shift cycles, 24.6 us at 25 MHz. No
+chain within the block mixes clocks, so the block has no lockup latches. A
+chip that joins chains of different clocks must add its own lockup latches
+at the joins.
+
+The test controls in each phase are listed below.
+
+==========  ===========  =============  ==========================  ==========================
+Phase       ``scan_en``  ``test_mode``  Resets                      Clocks
+==========  ===========  =============  ==========================  ==========================
+functional  0            0              as in section 2             125 MHz and 50 MHz
+shift       1            1              held high                   both pins at 25 MHz
+capture     0            1              high, or driven by the      one pulse, or two of one
+                                        pattern (section 7.4)       clock at speed (7.3)
+==========  ===========  =============  ==========================  ==========================
 
 ``scan_en`` is also the test enable of every clock gate and forces every SRAM
-enable low, so shifting never writes a table. ``test_mode`` bypasses both
-reset synchronizers, so the reset pins act directly and must be held high
-while shifting.
+enable low, so shifting never writes a table.
 
-8. Steppings
+7.2 Macros in stuck-at ATPG
+---------------------------
+
+For stuck-at ATPG the nine macros are black boxes. The registers on each
+side of them are listed below by chain, from ``make scan-report`` on the
+final layout of A0 in run-34. Stepping A1 and the compact derivative have
+the same capture and write enable registers, and their walk change adds
+registers to the fan-in of the enables.
+
+=====  ===============  =================  ===================
+Chain  Capture          Fan-in of          Fan-in of
+       ``A_DOUT``       ``A_MEN``,         ``A_ADDR``,
+                        ``A_WEN``,         ``A_DIN``
+                        ``A_REN``
+=====  ===============  =================  ===================
+0      128              0                  2
+1      0                0                  3
+2      0                0                  3
+3      0                0                  0
+4      32               12                 26
+5      256              68                 127
+6      128              49                 135
+7      0                0                  0
+all    544              129                296
+=====  ===============  =================  ===================
+
+Each macro output bit goes only to its read register (``read_word`` in the
+wrapper), because nothing else may stand on that path. The 544 read
+registers are in chains 0 (``u_label``, ``u_nexthop``), 4 (``u_level0``), 5
+(``u_node1``, ``u_node2``, ``u_node5``, ``u_node6``) and 6 (``u_node3``,
+``u_node4``). Without a macro model their captured value is unknown. A read
+register loads only when its clock gate is open, that is when the pattern
+has loaded the wrapper's ``read_done`` register with 1. ATPG must either
+mask those bits in the unload or hold ``read_done`` at 0, which keeps the
+read register at its loaded value.
+
+The enables are forced low only while ``scan_en`` is high. In capture the
+macro pins follow the loaded state, so a pattern that loads a macro's
+``table_write`` register (``table_write[0]`` to ``table_write[8]``, in
+chains 4, 5 and 6) with 1 writes the word on the write bus (``wr_addr``,
+``wr_data``) into that table at the capture edge, and a pattern that loads
+a lookup or a command read reads the macro and changes its outputs. The
+tables hold no defined contents after scan test. They are tested by the
+memory test of section 8 and loaded by software after the last scan
+pattern.
+
+A fault whose every path ends at a macro input is not observable by ATPG
+with black-box macros. ``make scan-report`` counts 1,682 such cells in A0
+(1,686 in A1, 1,744 in the derivative): the write bus buffers at the top
+level, the address select and enable gates in the nine wrappers, the child
+address sums of walks 0 to 5 and the next-hop select of walk 6. The memory
+test covers the command side of these, the write bus, the command leg of
+each address select and the enables. The lookup addresses (a walk's child
+address and the next-hop index into the next macro's address pins, with the
+lookup leg of each address select) are covered by neither and need
+functional lookup patterns after the memory test.
+
+7.3 Capture clocks and at-speed timing
+--------------------------------------
+
+Chains 0 to 6 capture on the rising edge of ``core_clk`` and chain 7 on the
+rising edge of ``apb_clk``. Registers behind clock gates (the key queue
+entries, the stage data registers and the read registers) capture only
+when their gate's enable, a function of the loaded state, is high, so ATPG
+must model sg13g2_slgcp_1 as a clock gate whose test enable is ``scan_en``.
+Stuck-at capture can run at the shift rate.
+
+For at-speed capture (launch on capture, two pulses of one clock with
+``scan_en`` low), the paths within ``core_clk`` are timed by the func
+mode at 8.0 ns and those within ``apb_clk`` at 20.0 ns, at the slow and
+fast corners with the same uncertainty and derates. The func mode holds
+``test_mode`` at 0, while capture runs with it at 1. ``test_mode`` only
+selects the source of the two reset synchronizers' outputs, and the
+resets are held high in an at-speed pattern, so every register-to-register
+path of such a capture is a path of the func mode. The following are not
+timed at speed:
+
+- Paths between ``core_clk`` and ``apb_clk``, which are bounded only by the
+  8 ns maximum delay of the crossings. An at-speed pattern pulses one clock
+  and masks the registers that capture from the other domain (the
+  synchronizers' first stages and the command and read-back registers).
+- ``scan_en``, which both modes hold constant. It must settle for at least
+  one 40 ns shift cycle before the first capture pulse and after the last,
+  so launch on shift is not supported.
+- The reset pins' paths past the synchronizers, which are timed in shift
+  mode only, with the bound of 8 ns.
+
+7.4 Test mode and resets
+------------------------
+
+``test_mode`` stays high through shift and capture and feeds ``core_rst_n``
+and ``apb_rst_n`` past their synchronizers. The core reset then acts
+directly as the synchronous reset of the core registers, through their
+functional inputs, so it has no effect while ``scan_en`` is high. The APB
+reset acts directly as the asynchronous clear of 14 registers of chain 7
+(the APB side's handshake state and its reset synchronizer), so it must be
+held high while shifting. In capture a pattern may drive either reset as a
+primary input: a low ``core_rst_n`` resets the core registers at the
+capture edge, and a low ``apb_rst_n`` clears those 14 registers at once.
+The synchronizer flops themselves are on chains 5 (core) and 7 (APB), and
+while ``test_mode`` is high their outputs are not used.
+
+7.5 Fault coverage
+------------------
+
+No ATPG tool is installed in the project's environment, so no patterns
+have been generated and no fault coverage or pattern count is given. The
+chains are checked by ``make scan-shift``, which shifts patterns through
+every chain of the final netlist in simulation, and the figures of this
+section come from ``make scan-report`` on the same netlists.
+
+8. Memory test
+==============
+
+The macros' BIST pins are tied low (Deming-LPM Specification, section
+3.4), so the nine tables are tested in production over APB. Every table
+word can be written and read back through the update engine, and every
+command read is captured by the macro's read register at a ``core_clk``
+edge, so the test exercises each macro access at the core clock. The test
+runs in functional mode (``scan_en`` and ``test_mode`` low) with
+``core_clk`` at 125 MHz and ``apb_clk`` at 50 MHz, after scan test and
+before software loads the tables (section 7.2). It applies unchanged to
+stepping A1 and to the compact derivative, which have A0's update engine
+and tables.
+
+8.1 Algorithm
+-------------
+
+The test is March C- with both address orders, followed by one element for
+each data background and a final read. Up is address 0 to the last word
+and down the reverse. Background 0 sets every data bit to 0 and background
+1 every data bit to 1. The elements are listed below, where N is the
+table's size and D a data background.
+
+=====  ==========  =============================  ============================
+Step   Names       Elements                       Tables
+=====  ==========  =============================  ============================
+1      M0          up (w0)                        all nine, in table order 0
+                                                  to 8
+2      M1 to M5    up (r0, w1), up (r1, w0),      each table in turn, 0 to 8
+                   down (r0, w1), down (r1, w0),
+                   up (r0)
+3      B1 to B6    up (wD, rD, w~D, r~D), word    each table in turn, for each
+                   by word                        background below
+4      F           up (r~D), D the table's last   all nine, in table order 0
+                   background                     to 8
+=====  ==========  =============================  ============================
+
+Step 1 writes every table before any is read, so a write that leaks into
+another table is seen at that table's first read, and step 4 reads every
+table again after the last one has been tested. The data backgrounds are
+listed below. A 64-bit table takes all six, the first-level table the
+first five, cut to 32 bits.
+
+==========  =========================
+Background  Data bits
+==========  =========================
+B1          0x5555_5555_5555_5555
+B2          0x3333_3333_3333_3333
+B3          0x0F0F_0F0F_0F0F_0F0F
+B4          0x00FF_00FF_00FF_00FF
+B5          0x0000_FFFF_0000_FFFF
+B6          0x0000_0000_FFFF_FFFF
+==========  =========================
+
+Bit *j* of background B\ *k* is 1 where bit *k*-1 of *j* is 0, so every pair
+of bits of one word differs in at least one background. With the solid
+backgrounds, each pair of cells of a word therefore holds 00, 01, 10 and 11
+and is read back in each state. The parity bit (bit 63, or bit 31 of the
+first-level table) is written by the slice from the data bits on every
+write, and the value written to its position is ignored. Each background
+sets an even number of data bits and its inverse an odd number, because a
+word has an odd number of data bits (63 or 31). The parity cell thus holds
+0 in background 0 and in every D, and 1 in background 1 and in every ~D,
+so it is written both ways in every element and takes all four states with
+every data bit. The test compares every bit of the word read, parity bit
+included, with the word last written and the parity the slice computes.
+``flip`` stays 0.
+
+The run makes 17N writes and 18N reads of a 64-bit table and 15N writes
+and 16N reads of the first-level table, 73,472 writes and 77,824 reads in
+all.
+
+8.2 Command sequence
+--------------------
+
+Each word is one table command (Deming-LPM Interface Specification,
+sections 3.2 and 3.3), with ``apb_pslverr`` low on every transfer. The
+sequences are listed below.
+
+==========  ================================================================
+Operation   APB transfers
+==========  ================================================================
+write       write ``TABLE_DATA_LO`` (0x004) with bits 31:0, write
+            ``TABLE_DATA_HI`` (0x008) with bits 63:32, write ``TABLE_CMD``
+            (0x00C) with ``table``, ``address`` and ``read`` 0, which
+            completes once the word is written
+read        write ``TABLE_CMD`` with ``table``, ``address`` and ``read`` 1,
+            which completes once the word is in the data registers, then
+            read ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``
+==========  ================================================================
+
+The first-level table (table 1) takes neither the write nor the read of
+``TABLE_DATA_HI``. No keys are offered during the test, so each command's
+bubble is issued in the first cycle after it is requested.
+
+8.3 Test time
+-------------
+
+Only one command is outstanding, so the test time is the number of word
+operations times the spacing of their commands. From the start of one
+command to the start of the next the handshake (Deming-LPM Specification,
+section 4.1) takes the steps below, with the synchronizers at two or three
+edges.
+
+==================================================  ======================
+Step                                                Time
+==================================================  ======================
+setup phase of the ``TABLE_CMD`` write, which       1 ``apb_clk`` cycle
+raises the request
+request through the core's synchronizer             2 to 3 core cycles
+command captured, bubble requested and issued       3 core cycles
+bubble to the table's access edge (1 for table 0,   1 to 15 core cycles,
+2t-1 for table t), then the acknowledgement         a read 2 to 3 more
+acknowledgement through the APB synchronizer,       3 to 4 ``apb_clk``
+``apb_pready`` raised, request dropped              cycles
+acknowledgement dropped once the request is seen    2 to 3 core cycles
+low and the bubble has left the pipeline, 18 core   after the later of the
+cycles after its issue                              two
+acknowledgement seen low on the APB side            2 to 3 ``apb_clk``
+                                                    cycles
+==================================================  ======================
+
+With both synchronizers at 2.5 edges on average, a ``TABLE_CMD`` write
+takes 1 + (2.5 + 3 + e + 1) x 0.4 + 3.5 ``apb_clk`` cycles for a table
+with access edge e, from 7.5 cycles for tables 0 and 1 to 13 for the
+next-hop table, and a read about one cycle more. The data transfers take
+two cycles each, four for a 64-bit word and two for the first-level table.
+A command can't start until the acknowledgement of the one before it has
+fallen, about 1 + (2.5 + 3 + 18 + 1) x 0.4 + 2.5, or 13 cycles after that
+command began, so the bubble's transit sets the spacing of the tables whose
+commands end early. A word therefore takes about 12 to 13 cycles in tables
+0 to 3 and rises with the access edge to about 18 in the next-hop table.
+Over the 151,296 operations that gives about 15 cycles a word, or 45 ms.
+The measured figures of run-35 are listed below, in ``apb_clk`` cycles a
+word from the start of a word's first transfer to the end of its last.
+
+=====  ============  =============
+Table  Operations    Cycles a word
+=====  ============  =============
+0      17,920        13.83
+1      7,936         12.00
+2      17,920        13.89
+3      17,920        13.89
+4      17,920        14.89
+5      17,920        14.97
+6      17,920        15.97
+7      17,920        16.97
+8      17,920        17.94
+=====  ============  =============
+
+One slice takes 2,287,622 ``apb_clk`` cycles (5,719,055 core cycles), or
+45.75 ms, from the release of its resets to the last read. Each slice has
+its own APB port, so the chip's two slices can be tested side by side.
+
+8.4 Coverage
+------------
+
+The test detects the faults listed below in each of the nine macros, with
+the logic that carries a command to them and back.
+
+- Stuck-at and transition faults of every cell, parity cells included,
+  since every cell is written and read both ways in both address orders.
+- Address decoder faults (no word, several words or a shared word for an
+  address), by March C-'s two address orders.
+- Coupling faults between cells of different words by March C-, and state
+  coupling faults between the cells of one word by the backgrounds.
+- Stuck-at and bridging faults of the write bus (``wr_addr``,
+  ``wr_data``), the command leg of each address select, the macro enables
+  and write enables, the read registers and the read-back path to
+  ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``.
+- A write enable that fires in another table, by steps 1 and 4.
+
+It does not cover the following:
+
+- Data retention. The test holds no pause, and a retention test needs a
+  wait of the macro's retention time between a write and its read.
+- The BIST pins and the macros' BIST multiplexers, which are tied off.
+- Timing margin beyond the slow corner's sign-off. Each access runs at
+  125 MHz, but at most one access in 30 core cycles, so back-to-back
+  accesses to different addresses are not exercised.
+- The lookup side of the macros: the lookup leg of each address select,
+  the walk's child address and next-hop index, the lookup read enables
+  and the parity checks of the register stages (command reads are not
+  parity checked). These need functional lookup patterns with known
+  tables, and scan covers the parity checks (section 7.2).
+
+8.5 Simulation
+--------------
+
+``make memory-test`` runs the test on A0's RTL with the kit's behavioral
+SRAM models, built by Verilator, and passes when every word reads back as
+written. ``make memory-test-bad`` runs it three times with one fault each,
+injected from the test's own harness into the behavioral model's array at
+every falling ``core_clk`` edge. Each run must fail and report exactly the
+words and bits listed below, which follow from the algorithm.
+
+=========================  ==========================  ==================
+Fault                      Word reported               Reads that fail
+=========================  ==========================  ==================
+table 4 (node level 3),    table 4, address 0x0a7,     nine
+address 0x0A7, bit 37      bit 37
+stuck at 0
+table 1 (first level),     table 1, address 0x05a,     eight
+address 0x5A, parity bit   bit 31
+31 stuck at 1
+table 8 (next hop),        table 8, addresses 0x041    two at each
+addresses 0x041 and 0x1C1  and 0x1c1, bits 0 to 63     address
+reach one word
+=========================  ==========================  ==================
+
+The report of the first run, for example, ends with the lines below.
+
+.. code-block:: text
+
+   MEMTEST FAULT table 4 (node level 3) address 0x0a7 bits 37
+   MEMTEST FAIL: 9 miscompares in 1 word
+
+The address fault is reported at both addresses, because the address
+reached second differs between the two address orders. The test also
+writes the inverse of the computed parity bit to its position, so a slice
+that stored the written bit would fail in every 64-bit word. Both targets
+run in CI and take about one minute together (run-35). The fault cases and
+the lines of each run are in ``tests/cases/memory_faults``.
+
+9. Steppings
 ============
 
 Stepping A0 and stepping A1 have the same ports, pin positions, port timing
@@ -200,19 +556,62 @@ section 2.3, and the ``STATUS`` bit and ``ID`` in section 3.2. Both
 steppings are delivered with their own GDS, netlist, parasitics, timing
 views and sign-off results.
 
-9. Sign-off state
-=================
+10. Sign-off state
+==================
 
-Both steppings are signed off in the release run of release 1.2 (run-27,
-commit b1f5e0a), and ``signoff run --release`` passed for each. Nothing is
-listed in ``signoff/pending``.
+Both steppings and the compact derivative are signed off in the release
+run of release 1.3 (run-34, commit 8403836), and ``signoff run --release``
+passed for each of the three configurations. One project target of the
+derivative stands open in ``signoff/pending`` (section 10.2).
+
+10.1 Closed
+-----------
+
+For all three layouts every check of the ``signoff`` command passed on
+run-34's final databases: function, coverage, mutants, equivalence, RTL
+checks, crossings, gate-level simulation, structure, placement, macro
+clearance with DRC and LVS clean, routing, antennas, slew, load and fanout,
+the power grid and IR drop, the designed clock tree, setup and hold in both
+modes at every corner, die area, and for A1 the frozen check against A0
+(ports, pins, pin order, outline, placement, base layers and clock tree
+kept) with its own targets. So did the release bars of ``signoff run
+--release``.
+
+The project's own checks passed on the same databases. On A0 and on the
+derivative these are the floorplan check (each against its own outline and
+utilization bound), spare area and reach, scan shift, the four-state reset
+simulation and ``make report-clock``. On A1 they are ``a1-check`` (no
+untouched net rerouted), ``a1-equiv`` (its own proof against the patched
+RTL), scan shift through all chains with the spare flop in its place, the
+hand-off views, and the XOR of every layer through Contact with A0, which
+is empty while its bad case with one moved cell fails as it must. The
+derivative's hand-off views and spare map are built by make, and its
+routed setup before the ECO (+0.195 ns) meets its target of -0.16 ns. The
+reset runs pass from ten random power-up states with the RTL assertions on,
+for A0's RTL and for A1's, which the derivative shares (``make
+random-start`` and ``make random-start-a1``, in CI). The memory test of
+section 8 passes on A0's RTL and fails on each of its three injected
+faults (run-35).
+
+10.2 Open
+---------
+
+For the steppings nothing is open. For the compact derivative the
+global-route correlation target is open: the worst path of each group at
+global route lies within 0.10 ns of the routed database in four of nine
+groups (run-34; five in run-29 and run-30), after the three attempts that
+row ``correlation`` of ``signoff/pending`` lists. The derivative's clock
+tree misses three of its own targets, insertion delay (2.66 ns against
+2.5 ns), port registers (181 ps from their mean against 150 ps) and gated
+spread (0.553 ns against 0.40 ns), which are listed in the Deming-LPM
+Specification, section 13.6.
 
 The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
 path that change 2 loads (A0: +0.078 ns on the walk). The walk change
 (change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
 corner on the flow's extraction (run-27), beside A0's +0.465 ns.
 
-10. Compact derivative
+11. Compact derivative
 ======================
 
 The compact derivative ``deming_lpm_compact`` is stepping A1's function on a
@@ -244,3 +643,63 @@ derivative's ``core_clk`` tree is later than A0's: on the views of run-34
 register mean is 2.667 ns slow, 1.681 ns typical and 1.134 ns fast, and the
 chip's tree must balance that insertion delay for this layout. Its
 sign-off state is given in the README with the run that made it.
+
+12. Known limitations
+=====================
+
+The limitations below hold for the released layouts of run-34 and are
+kept in view. None of them fails a target of the specification unless it
+says so.
+
+- A1's setup margin is +0.037 ns, on the command engine's table flag into
+  ``bubble_count``, which had +0.082 ns in A0 (a probe on A0 with sign-off's
+  parasitics, run-25), because change 2's decode gate loads the flag 40 um
+  from its flop. A0's own margin is +0.078 ns at the walk hop into node 2's
+  address.
+- Change 2's inverted core reset is driven from a spare group with a
+  tie-high cell 330 um from its hold gate. The antenna repair puts a spare
+  and4 with its inputs joined beside the gate, so that the long wire ends
+  on four gate inputs. ``eco/count_a1_gates.sh`` counts the logic and
+  leaves this repeater out (18 gates and the flop for change 2).
+- Control mutant 105 survives in both steppings and is argued equivalent
+  in the testbench's README. A1's bench holds twelve runs, the sign-off
+  cap, and leaves out four A0 runs whose logic A1 shares unchanged. The
+  sign-off runs start from zeros, and random starts are run outside
+  sign-off, on A0's and A1's RTL.
+- The sign-off RTL check rests 10 of 15,668 compare points on random
+  simulation. Density rules are not checked, since fill is the chip's. The
+  project's A1 proof leaves registers that it cannot match by name free
+  (307 outputs of the patched synthesis, 89 of the layout), where the
+  sign-off equivalence check is complete.
+- The tree's own targets for port registers (150 ps from their mean) and
+  gated spread (0.40 ns) are missed at the slow corner, with 192 ps and
+  0.410 ns in A0 and 181 ps and 0.553 ns in the derivative. The port
+  registers stay within the sign-off limit of 300 ps.
+- A1's changes use spares under other wires only as a last choice, because
+  the router's own count does not report a short against A0's fixed wires
+  (run-24). Change 1 takes one such spare (walk 6's complement nor2b),
+  which sign-off's routing check and DRC find clean.
+- In the compact derivative the timing-driven placer put 144 of the issue
+  unit's 441 cells into channel 2 beside the command core (A0: none), so
+  its credit path crosses the lanes twice. The repair margin of 0.25 ns
+  covers it (+0.195 ns routed before the ECO in run-34), and no placement
+  rule holds the issue unit in channel 1.
+- The derivative's leaf rules (split above 1,000 um or 0.20 ns on the
+  placement estimate) are set from run-29 and run-30, and one leaf still
+  breaks the slew limit on the routed layout before the ECO (200 ps at
+  typical on one register of the level-0 read word). The ECO stage's rule
+  on the extraction gives that register a leaf buffer of its own (96 ps
+  after it, run-34).
+- The memory test of section 8 does not reach the lookup address paths,
+  and stuck-at ATPG with black-box macros cannot observe them (section
+  7.2). No ATPG tool is installed, so no fault coverage is given.
+- The testbench drives APB from a process that waits on ``apb_clk`` edges
+  and assigns the bus with nonblocking assignments at the rising edge.
+  Under Verilator 5.046 such a value reaches a register clocked at that
+  same edge, where the language rules give the old value, so the bench's
+  APB timing follows Verilator's ordering (run-35). The bench passes under
+  Verilator, the simulator of sign-off, and is not run under another.
+- ``KEY_QUEUE_DEPTH`` is 16, the largest allowed. Nothing was added to
+  reach the plan's size.
+
+The block is flat, so no timing across levels is needed.

@@ -225,10 +225,11 @@ Fields of *N* beyond ``count`` are zero in the result (a count of 1 gives
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses. The identification
-and table staging registers (0x000 to 0x00C) are held on the APB side and
-complete with no wait state. Every other access is a command to the core side
-and completes when the core acknowledges it, so ``apb_pready`` stays low
-meanwhile. Only one command is outstanding, because APB has one transfer at a
+and table staging registers (0x000 to 0x00C) are held on the APB side, and
+their accesses complete with no wait state, except a valid write of
+``TABLE_CMD``, which starts a table command. That write and every access to
+a core register are commands to the core side and complete when the core
+acknowledges them, so ``apb_pready`` stays low meanwhile. Only one command is outstanding, because APB has one transfer at a
 time. An access to an address not listed below completes with
 ``apb_pslverr`` and has no effect. Read data of a failed access is zero.
 

@@ -240,8 +240,11 @@ Step  Domain  Action
 8     APB     acknowledgement seen low, next command may start
 ====  ======  ================================================================
 
-The command and data registers have no reset and are held while the request is
-high, so they are sampled as stable levels. Register commands (``LABEL_BASE``,
+The core side drops the acknowledgement, and so takes the next command, only
+once it has seen the request low and the bubble has passed every table, 18
+cycles after its issue, so a changed table number can never meet an old
+bubble. The command and data registers have no reset and are held while the
+request is high, so they are sampled as stable levels. Register commands (``LABEL_BASE``,
 ``STATUS`` and the counters) take no bubble and are acknowledged once applied.
 A table write completes on APB only after it has been applied.
 
@@ -901,16 +904,41 @@ structural check that the registers in the fan-in of the macro
 pins and clock-gate enables have synchronous or no reset, and the floorplan
 and scan targets of the placed design (``make check-floorplan``: utilization,
 keep-outs, pin sides, macro orientation, lane crossings, spare distance,
-chains and routing layers). The A1 gate count is checked in ``eco/``.
+chains and routing layers). The A1 gate count is checked in ``eco/``. The
+production memory test over APB (``make memory-test``) and the list of
+registers and cells at the macro pins by scan chain (``make scan-report``)
+are given in the Deming-LPM Integration Notes, sections 7 and 8.
 
 11.4 Sign-off
 -------------
 
-Sign-off is the installed ``signoff`` command with one configuration for each
-stepping, ``signoff/deming_lpm.toml`` for A0 and ``signoff/deming_lpm_a1.toml``
-(named ``deming_lpm-a1``) for A1, both under the same locked limits. The modes
-are ``func`` and ``shift``. Figures that rest on a run not yet made are not
-given here and are recorded in ``runs/`` when the run is made.
+Sign-off is the installed ``signoff`` command, with one configuration for
+each layout under the locked limits: ``signoff/deming_lpm.toml`` for A0,
+``signoff/deming_lpm_a1.toml`` (named ``deming_lpm-a1``) for A1 and
+``signoff/deming_lpm_compact.toml`` for the compact derivative. The modes
+are ``func`` and ``shift``. Only its SIGNOFF PASS counts as signed off.
+
+``make`` builds every stage to the hand-off views of both steppings and of
+the compact derivative (GDS, LEF, netlist, SDC of each mode, Liberty and
+SPEF at the slow, typical and fast corners, each Liberty in a session of
+its own, and the clock insertion summary, in ``build/flow/views/base``,
+``build/flow/views/a1`` and ``build/compact/views/base``), and reruns a
+stage only when the content of its inputs changes. Stepping A1 is built by
+``make a1-layout`` from A0's routed database.
+
+``make signoff`` rebuilds what changed and runs, for A0, the whole sign-off
+and the project's own checks on the final database (floorplan, scan shift,
+four-state reset, ``report-clock``). For A1 it runs its sign-off, the
+comparison with A0 (``a1-check``), the proof against the patched RTL
+(``a1-equiv``), scan shift, its views and the XOR with A0 through Contact
+with its moved-cell bad case. Beside them it builds the compact derivative
+from A1's RTL in ``build/compact`` and runs its sign-off and its own checks
+(``make signoff-compact``: the floorplan, scan shift, four-state reset and
+``report-clock`` on its final database, the table of worst paths by stage
+and the final layout on sign-off's extraction). Any flow, report or check
+target runs on the derivative as ``make compact-<target>``. From an empty
+``build/`` ``make signoff`` took 131 minutes at eight threads a flow with
+the three layouts side by side (run-34).
 
 12. RTL freeze
 ==============
@@ -1049,7 +1077,7 @@ The lanes, the pin edges and the spare rules are those of sections 7.5 to
 design of run-29 the lanes carry 115 crossings in the west and 152 in the
 east, against 229 usable tracks each. The pins keep their edges, and the
 pin placer orders them along each edge by the placed logic (Deming-LPM
-Integration Notes, section 10). The spare plan gives 520 groups with
+Integration Notes, section 11). The spare plan gives 520 groups with
 33,229 um2 of cells (67 grid groups, against 80 on the frozen outline),
 and the farthest core point is 99.2 um from a group. That is 5.6% of the
 final cell area against the 3% required. The count follows from the

@@ -48,6 +48,7 @@ run-31    b6f50f9     A0 and A1 rebuilt [20]   --        --        --       --  
 run-32    b6f50f9     compact, sign-off [19]   +0.195    0.000     +0.047   0           0        591,799
 run-33    6f70250     compact, ECO [21]        +0.195    0.000     +0.047   0           0        591,823
 run-34    8403836     release run [22]         +0.078    0.000     +0.025   0           0        577,182
+run-35    79b5524     memory test (RTL) [23]   --        --        --       --          --       --
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -168,6 +169,9 @@ Records:
   passes sign-off.
 * ``run-34.rst``: the release run of release 1.3; both steppings and the
   compact derivative signed off; recorded in ``signoff.csv``.
+* ``run-35.rst``: the memory test over APB on A0's RTL, with its three
+  injected faults, and the scan report on run-34's final layouts.
+* ``releases.rst``: every release with its commit and release run.
 
 [18] The compact derivative on the platform's estimates, on the working tree
 before commit b54f124; WNS is the flow's at global route.
@@ -187,3 +191,6 @@ Cell area from sign-off.
 figures of A0, equal to run-27's. A1 gave run-27's figures too, and the
 derivative setup +0.195 ns, hold +0.047 ns, 0 DRC markers and 591,823 um2
 of cells; all three configurations passed sign-off (``run-34.rst``).
+
+[23] The memory test on A0's RTL and the scan report on run-34's final
+databases; no flow stage was run (``run-35.rst``).

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. releases.rst : releases of the slice and their release runs
+.. ===========================================================================
+
+======================
+Deming-LPM Releases
+======================
+
+Each release is one commit, built by its release run from a clean clone of
+that commit with no ``build/``. The releases are listed newest first. The
+run records beside this file give each release run in full.
+
+1. Release 1.3
+==============
+
+Release 1.3 is commit 8403836. Its release run (run-34) is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of that commit with no
+``build/``, at eight threads a flow. It built both steppings and the
+compact derivative from the RTL, every ECO included, in 131 minutes, and
+ended:
+
+.. code-block:: text
+
+   make signoff: the project's own checks passed
+   make signoff: SIGNOFF PASS deming_lpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS deming_lpm-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS deming_lpm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run --release`` was then run on the same build for each
+configuration and passed: ``SIGNOFF PASS deming_lpm: 30 passed``, ``SIGNOFF
+PASS deming_lpm-a1: 31 passed`` and ``SIGNOFF PASS deming_lpm_compact: 30
+passed``, each with the record compared to ``signoff.csv``. The
+derivative's was made twice, because a picture target from a second
+checkout rewrote its synthesized netlist in the release build during the
+first (``run-34.rst``, section 3). A0's and A1's final DEF equal run-27's
+by md5 and their GDS by content (KLayout ``strmcmp``), so their rows of
+``signoff.csv`` are unchanged.
+
+Release 1.3 is signed off for all three layouts, with one project target
+of the derivative open in ``signoff/pending`` (the correlation of the
+global route with the routed database, met in four of nine path groups).
+It adds to release 1.2 the compact derivative with its own setup, outline,
+estimates, clock rules, checks and views. The scripts that it shares with
+A0 and A1 leave their results unchanged.
+
+The commits after 8403836 change no RTL, constraint, limit or file that a
+released configuration includes. They are listed below.
+
+==========  ================================================================
+Commits     Change
+==========  ================================================================
+7a833dc     records of run-34, documents and the derivative's picture
+2510119     stage stamps name their inputs relative to the checkout, so a
+            second checkout whose ``build/`` links to this one's no longer
+            rebuilds the flow; an existing build reruns every stage once
+4365ec9,    the two leaf loops of ``flow/deming_lpm/post_cts.tcl`` share one
+3ef0cb8     procedure; built from an empty ``build/``, A0, A1 and the
+            derivative give run-34's final DEF by md5 and GDS by content
+a09f803 to  records and README wording
+483df41
+f057f4c     the memory test over APB with its three injected faults, in
+            CI (run-35)
+79b5524     the scan report of the registers and cells at the macro pins
+later       the Integration Notes' scan and memory test sections, run-35's
+            record and the short README
+==========  ================================================================
+
+2. Release 1.2
+==============
+
+Release 1.2 is commit b1f5e0a. Its release run (run-27) is ``make signoff
+SIGNOFF_CONFIG="signoff/deming_lpm.toml --record" SIGNOFF_A1_FLAGS=--record``
+in a clean clone of that commit with no ``build/``, at eight threads. It
+built both steppings from the RTL, the A0 ECO and the A1 ECO included, in
+160 minutes, and ended:
+
+.. code-block:: text
+
+   make signoff: the project's own checks passed
+   make signoff: SIGNOFF PASS deming_lpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS deming_lpm-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release`` was then run on the same build for each
+configuration and passed: ``SIGNOFF PASS deming_lpm: 30 passed`` and
+``SIGNOFF PASS deming_lpm-a1: 31 passed``, each with the record compared
+to ``signoff.csv``. Release 1.2 is signed off. It adds to release 1.1 the
+antenna repeater of change 2, change 3 (``ID`` reads 0x4C50_4D11 in A1),
+the A1 tests that kill mutants 1 and 19, and the random-start reset runs
+with their assertion fix, which leaves A0's synthesized netlist unchanged.
+
+3. Earlier releases
+===================
+
+Release 1.1 was commit 4dd0a8a (run-25): A0 signed off, A1 open on one
+antenna net. Release 1.0 was commit 110858b (run-23). Its A0 passed every
+check. Its A1 failed setup (-3.648 ns) and electrical limits at the flop of
+change 2, had three antenna nets open and rerouted 21 untouched nets.
