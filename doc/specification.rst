@@ -940,6 +940,27 @@ target runs on the derivative as ``make compact-<target>``. From an empty
 ``build/`` ``make signoff`` took 131 minutes at eight threads a flow with
 the three layouts side by side (run-34).
 
+``make ci``, the test command of continuous integration, runs the
+reference model's self-test, the sign-off function checks (lock, design,
+bench, coverage, mutants) and those of stepping A1 on the patched RTL
+(lock, design, bench), the flow through global placement of A0 and of the
+compact derivative with the constraint and floorplan checks (a planted bad
+floorplan of each must fail), the early sign-off run on each placed
+database, the reset runs from ten random power-up states with the RTL
+assertions on for A0's RTL and for A1's, the scan shift and four-state
+reset checks and the memory test, each with a bad input that must fail.
+The derivative's bench is A1's and runs in ``function-a1``.
+
+Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
+``route-global``, ``route``, ``gds``, ``a1-layout``, ``report-place``,
+``report-paths``, ``report-clock``, ``report-slack``, ``report-stages``,
+``report-signoff-paths``, ``picture``, ``spare-map``, ``views-a1``,
+``xor-a1`` and ``xor-bad``, ``function-a1``, ``random-start``,
+``random-start-a1``, ``scan-shift``, ``scan-report`` and
+``scan-report-a1``, ``memory-test`` and ``memory-test-bad``, ``make
+model`` (the Murphi models, outside CI) and ``eco/count_a1_gates.sh`` (the
+A1 gate count, after ``make synth a1-synth``).
+
 12. RTL freeze
 ==============
 
