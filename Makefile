@@ -243,8 +243,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -v
 
 include scripts/checks.mk
-include scripts/memory_test.mk
 include eco/a1.mk
+include scripts/memory_test.mk
 include flow/deming_lpm_compact/compact.mk
 include flow/deming_lpm/a1.mk
 include tb/tb.mk

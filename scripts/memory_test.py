@@ -33,13 +33,14 @@ def expected_counts():
     return reads, writes
 
 
-def sources():
+# Sources in the order of the design's list, from the chosen RTL folder
+def sources(rtl):
     design = json.loads((REPO / "design.json").read_text())
     models = [SRAM_VERILOG / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
               SRAM_VERILOG / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
               SRAM_VERILOG / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               REPO / "tb/kit_cells.sv"]
-    return models + [REPO / path for path in design["files"]] + [HARNESS]
+    return models + [rtl / Path(path).name for path in design["files"]] + [HARNESS]
 
 
 # ----------------------------------------------------------------------------
@@ -48,8 +49,8 @@ def sources():
 # The binary is reused when the tool version, the command and every source
 # are unchanged. A lock keeps two targets of one make run from building at
 # once.
-def build(work, jobs):
-    files = sources()
+def build(work, jobs, rtl):
+    files = sources(rtl)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         return None, f"missing {', '.join(missing)}"
@@ -158,6 +159,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=str(REPO / "build/checks/memory_test"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--rtl", default=str(REPO / "rtl"), help="RTL folder, e.g. stepping A1's patched copy")
     parser.add_argument("--faults", action="store_true", help="run the fault cases, each of which must fail")
     args = parser.parse_args()
 
@@ -173,8 +175,9 @@ def main():
         print(f"{name}: FAIL, {error}")
         return 1
 
-    binary, note = build(work, jobs)
-    print(f"build: {note} ({time.time() - started:.1f} s)")
+    rtl = Path(args.rtl).resolve()
+    binary, note = build(work, jobs, rtl)
+    print(f"build: {note} on {rtl} ({time.time() - started:.1f} s)")
     if binary is None:
         print(f"{name}: FAIL, {note}")
         return 1
