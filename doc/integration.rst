@@ -320,7 +320,7 @@ runs in functional mode (``scan_en`` and ``test_mode`` low) with
 ``core_clk`` at 125 MHz and ``apb_clk`` at 50 MHz, after scan test and
 before software loads the tables (section 7.2). It applies unchanged to
 stepping A1 and to the compact derivative, which have A0's update engine
-and tables.
+and tables, and it passes on A1's RTL with A0's figures (run-35).
 
 8.1 Algorithm
 -------------
@@ -529,7 +529,8 @@ The address fault is reported at both addresses, because the address
 reached second differs between the two address orders. The test also
 writes the inverse of the computed parity bit to its position, so a slice
 that stored the written bit would fail in every 64-bit word. Both targets
-run in CI and take about one minute together (run-35). The fault cases and
+run in CI and take about one minute together (run-35). ``make
+memory-test-a1`` runs the fault-free test on A1's patched RTL, outside CI. The fault cases and
 the lines of each run are in ``tests/cases/memory_faults``.
 
 9. Steppings

@@ -193,4 +193,5 @@ derivative setup +0.195 ns, hold +0.047 ns, 0 DRC markers and 591,823 um2
 of cells; all three configurations passed sign-off (``run-34.rst``).
 
 [23] The memory test on A0's RTL and the scan report on run-34's final
-databases; no flow stage was run (``run-35.rst``).
+databases, and the memory test on A1's RTL at commit 60bdc10; no flow stage
+was run (``run-35.rst``).

@@ -61,8 +61,9 @@ a09f803 to  records and README wording
 f057f4c     the memory test over APB with its three injected faults, in
             CI (run-35)
 79b5524     the scan report of the registers and cells at the macro pins
-later       the Integration Notes' scan and memory test sections, run-35's
-            record and the short README
+fc452c4,    the Integration Notes' scan and memory test sections, run-35's
+32a7914     record and the short README
+60bdc10     the memory test on A1's RTL (``make memory-test-a1``)
 ==========  ================================================================
 
 2. Release 1.2

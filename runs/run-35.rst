@@ -89,7 +89,23 @@ must:
    FAIL chain 3: trace breaks after scan_in[3] (0 scan inputs, 0 ports on net scan_in[3])
    SCAN REPORT FAIL: a chain does not trace
 
-3. Found and not run
+3. Stepping A1
+==============
+
+A second clean clone, of commit 60bdc10, ran ``make memory-test-a1``, which
+runs the same march on A1's patched RTL, and then ``make memory-test
+memory-test-bad`` again on A0's RTL. Both gave the figures of section 1:
+
+.. code-block:: text
+
+   build: built on /var/cache/deming-lpm/run35b/build/a1/rtl (16.5 s)
+   PASS good: MEMTEST PASS: 77824 reads and 73472 writes of 9 tables, no miscompare (17.0 s)
+   memory-test: PASS, the nine tables passed the march test (33 s)
+
+A1's run took 2,287,622 ``apb_clk`` cycles (45,752.442 us), as A0's, and
+A0's runs on that commit passed and failed as in section 1 in 50 s.
+
+4. Found and not run
 ====================
 
 The project's testbench drives APB from a process that waits on
@@ -103,6 +119,6 @@ falling edges. The testbench passes with its own timing under Verilator,
 and it is not run under another simulator. This is listed in the
 Integration Notes, section 12.
 
-Not run: the memory test on A1's RTL or on a netlist, and any ATPG, since
-no ATPG tool is installed. The scan report's figures rest on the netlist
+Not run: the memory test on a netlist, the fault cases on A1's RTL, and any
+ATPG, since no ATPG tool is installed. The scan report's figures rest on the netlist
 of each final layout and on no pattern.
