@@ -201,8 +201,8 @@ enable low, so shifting never writes a table.
 ---------------------------
 
 For stuck-at ATPG the nine macros are black boxes. The registers on each
-side of them are listed below by chain, from ``make scan-report`` on the
-final layout of A0 in run-34. Stepping A1 and the compact derivative have
+side of them are listed below by chain, from ``make scan-report`` (run-35)
+on run-34's final layout of A0. Stepping A1 and the compact derivative have
 the same capture and write enable registers, and their walk change adds
 registers to the fan-in of the enables.
 
@@ -247,7 +247,7 @@ A fault whose every path ends at a macro input is not observable by ATPG
 with black-box macros. ``make scan-report`` counts 1,682 such cells in A0
 (1,686 in A1, 1,744 in the derivative): the write bus buffers at the top
 level, the address select and enable gates in the nine wrappers, the child
-address sums of walks 0 to 5 and the next-hop select of walk 6. The memory
+address logic of walks 0 to 5 and the next-hop select of walk 6. The memory
 test covers the command side of these, the write bus, the command leg of
 each address select and the enables. The lookup addresses (a walk's child
 address and the next-hop index into the next macro's address pins, with the
