@@ -229,8 +229,8 @@ and table staging registers (0x000 to 0x00C) are held on the APB side, and
 their accesses complete with no wait state, except a valid write of
 ``TABLE_CMD``, which starts a table command. That write and every access to
 a core register are commands to the core side and complete when the core
-acknowledges them, so ``apb_pready`` stays low meanwhile. Only one command is outstanding, because APB has one transfer at a
-time. An access to an address not listed below completes with
+acknowledges them, so ``apb_pready`` stays low meanwhile. Only one command
+is outstanding, because APB has one transfer at a time. An access to an address not listed below completes with
 ``apb_pslverr`` and has no effect. Read data of a failed access is zero.
 
 3.2 Register map

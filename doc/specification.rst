@@ -244,8 +244,9 @@ The core side drops the acknowledgement, and so takes the next command, only
 once it has seen the request low and the bubble has passed every table, 18
 cycles after its issue, so a changed table number can never meet an old
 bubble. The command and data registers have no reset and are held while the
-request is high, so they are sampled as stable levels. Register commands (``LABEL_BASE``,
-``STATUS`` and the counters) take no bubble and are acknowledged once applied.
+request is high, so they are sampled as stable levels. Register commands
+(``LABEL_BASE``, ``STATUS`` and the counters) take no bubble and are
+acknowledged once applied.
 A table write completes on APB only after it has been applied.
 
 4.2 Bubble rule
@@ -957,7 +958,8 @@ Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
 ``report-signoff-paths``, ``picture``, ``spare-map``, ``views-a1``,
 ``xor-a1`` and ``xor-bad``, ``function-a1``, ``random-start``,
 ``random-start-a1``, ``scan-shift``, ``scan-report`` and
-``scan-report-a1``, ``memory-test`` and ``memory-test-bad``, ``make
+``scan-report-a1``, ``memory-test``, ``memory-test-bad`` and
+``memory-test-a1`` (A1's RTL, outside CI), ``make
 model`` (the Murphi models, outside CI) and ``eco/count_a1_gates.sh`` (the
 A1 gate count, after ``make synth a1-synth``).
 
