@@ -43,8 +43,9 @@ It adds to release 1.2 the compact derivative with its own setup, outline,
 estimates, clock rules, checks and views. The scripts that it shares with
 A0 and A1 leave their results unchanged.
 
-The commits after 8403836 change no RTL, constraint, limit or file that a
-released configuration includes. They are listed below.
+The commits after 8403836 change no RTL, constraint or limit, and the one
+flow script that they change rebuilds run-34's final DEF. They are listed
+below.
 
 ==========  ================================================================
 Commits     Change
@@ -64,6 +65,7 @@ f057f4c     the memory test over APB with its three injected faults, in
 fc452c4,    the Integration Notes' scan and memory test sections, run-35's
 32a7914     record and the short README
 60bdc10     the memory test on A1's RTL (``make memory-test-a1``)
+fcb3bf7 on  the record of that run and document wording
 ==========  ================================================================
 
 2. Release 1.2
