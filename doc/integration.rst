@@ -591,8 +591,13 @@ routed setup before the ECO (+0.195 ns) meets its target of -0.16 ns. The
 reset runs pass from ten random power-up states with the RTL assertions on,
 for A0's RTL and for A1's, which the derivative shares (``make
 random-start`` and ``make random-start-a1``, in CI). The memory test of
-section 8 passes on A0's RTL and fails on each of its three injected
-faults (run-35).
+section 8 passes on A0's and A1's RTL and fails on each of its three
+injected faults (run-35).
+
+The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
+path that change 2 loads (A0: +0.078 ns on the walk). The walk change
+(change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
+corner on the flow's extraction (run-27), beside A0's +0.465 ns.
 
 10.2 Open
 ---------
@@ -606,11 +611,6 @@ tree misses three of its own targets, insertion delay (2.66 ns against
 2.5 ns), port registers (181 ps from their mean against 150 ps) and gated
 spread (0.553 ns against 0.40 ns), which are listed in the Deming-LPM
 Specification, section 13.6.
-
-The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
-path that change 2 loads (A0: +0.078 ns on the walk). The walk change
-(change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
-corner on the flow's extraction (run-27), beside A0's +0.465 ns.
 
 11. Compact derivative
 ======================
