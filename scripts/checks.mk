@@ -13,6 +13,11 @@ SCAN_WORK     ?= $(CHECKS)/scan_shift
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
+# Scan netlist of a database into a folder: $(call scan_netlist,db,folder)
+scan_netlist = rm -f $(2)/deming_lpm.v; \
+  SCAN_DB=$(1) SCAN_NETLIST=$(2)/deming_lpm.v \
+  openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(2)/write_verilog.log 2>&1
+
 scan-shift: $(SCAN_DB)
 	python3 scripts/scan_shift.py --db $(SCAN_DB) --work $(SCAN_WORK)
 
@@ -20,9 +25,7 @@ scan-shift: $(SCAN_DB)
 # still shift, so that the failure is the cut's own.
 scan-shift-bad: $(SCAN_DB)
 	mkdir -p $(CHECKS)/scan_cut
-	rm -f $(CHECKS)/scan_cut/deming_lpm.v
-	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECKS)/scan_cut/deming_lpm.v \
-	  openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(CHECKS)/scan_cut/write_verilog.log 2>&1
+	$(call scan_netlist,$(SCAN_DB),$(CHECKS)/scan_cut)
 	python3 tests/cases/scan_cut/cut.py $(CHECKS)/scan_cut/deming_lpm.v $(CHECKS)/scan_cut/cut.v $(SCAN_CUT)
 	if python3 scripts/scan_shift.py --netlist $(CHECKS)/scan_cut/cut.v --work $(CHECKS)/scan_cut \
 	    > $(CHECKS)/scan_cut/scan_shift.log; then \
@@ -42,9 +45,7 @@ SCAN_REPORT_WORK ?= $(CHECKS)/scan_report
 
 scan-report: $(SCAN_REPORT_DB)
 	mkdir -p $(SCAN_REPORT_WORK)
-	rm -f $(SCAN_REPORT_WORK)/deming_lpm.v
-	SCAN_DB=$(SCAN_REPORT_DB) SCAN_NETLIST=$(SCAN_REPORT_WORK)/deming_lpm.v \
-	  openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(SCAN_REPORT_WORK)/write_verilog.log 2>&1
+	$(call scan_netlist,$(SCAN_REPORT_DB),$(SCAN_REPORT_WORK))
 	python3 scripts/scan_report.py $(SCAN_REPORT_WORK)/deming_lpm.v
 
 # ----------------------------------------------------------------------------

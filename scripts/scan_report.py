@@ -15,7 +15,7 @@ from scan_shift import CHAIN_CLOCKS, Netlist, clean, trace_chains  # noqa: E402
 OUTPUT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 MACRO = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 BUS_PIN = re.compile(r"\.(A_\w+)\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
-ENABLE_PINS = ("A_MEN", "A_WEN", "A_REN")
+READ_ENABLE_PINS = ("A_MEN", "A_REN")
 BUS_PINS = ("A_ADDR", "A_DIN")
 CHAINS = 8
 
@@ -44,7 +44,7 @@ def fan_in_flops(netlist, net):
             flops.add(name)
             continue
         cell = netlist.cells[name]
-        if cell.startswith(("sg13g2_tiehi", "sg13g2_tielo")) or cell.startswith("RM_IHPSG13"):
+        if cell.startswith(("sg13g2_tiehi", "sg13g2_tielo", "RM_IHPSG13")):
             continue
         stack.extend(source for pin, source in netlist.pins[name].items() if pin not in ("X", "Y"))
     return flops
@@ -109,7 +109,8 @@ def main():
         print(f"SCAN REPORT FAIL: no netlist {path}")
         return 1
     netlist = Netlist(path)
-    macros = macro_pins(path.read_text())
+    text = path.read_text()
+    macros = macro_pins(text)
     if len(macros) != 9:
         print(f"SCAN REPORT FAIL: {len(macros)} macros found, 9 expected")
         return 1
@@ -125,7 +126,8 @@ def main():
         writers[macro] = set()
         for net in pins.get("A_WEN", []):
             writers[macro] |= fan_in_flops(netlist, net)
-        for pin in ENABLE_PINS:
+        enables |= writers[macro]
+        for pin in READ_ENABLE_PINS:
             for net in pins.get(pin, []):
                 enables |= fan_in_flops(netlist, net)
         for pin in BUS_PINS:
@@ -157,7 +159,7 @@ def main():
     print("write enable registers by macro")
     for macro, flops in sorted(writers.items()):
         print(f"  {macro:<10} " + ", ".join(f"{flop} (chain {chain_of[flop]})" for flop in sorted(flops)))
-    hidden = macro_only_cells(netlist, macros, output_nets(path.read_text()))
+    hidden = macro_only_cells(netlist, macros, output_nets(text))
     print("cells seen only at macro inputs, by instance")
     for unit, count in sorted(Counter(name.split("/")[0] if "/" in name else "top level"
                                       for name in hidden).items()):
