@@ -204,8 +204,21 @@ module memory_test_tb;
     failing_bits[key] |= expected ^ word;
   endfunction
 
-  function automatic int apb_cycles_since(real start_ns);
-    return int'(($realtime - start_ns) / APB_PERIOD_NS);
+  // Cycles of one word operation, from the start of its first transfer
+  function automatic void count_word(int number, real start_ns, bit write);
+    int cycles;
+    cycles = int'(($realtime - start_ns) / APB_PERIOD_NS);
+    if (write) begin
+      write_cycles_min = cycles < write_cycles_min ? cycles : write_cycles_min;
+      write_cycles_max = cycles > write_cycles_max ? cycles : write_cycles_max;
+      writes++;
+    end else begin
+      read_cycles_min = cycles < read_cycles_min ? cycles : read_cycles_min;
+      read_cycles_max = cycles > read_cycles_max ? cycles : read_cycles_max;
+      reads++;
+    end
+    table_cycles[number] += cycles;
+    table_operations[number]++;
   endfunction
 
   task automatic report();
@@ -285,19 +298,13 @@ module memory_test_tb;
     logic [31:0] unused;
     logic [63:0] written;
     real         start_ns;
-    int          cycles;
     start_ns = $realtime;
     written = stored_word(number, data) ^ ~data_mask(number);
     apb_transfer(1'b1, ADDR_DATA_LO, written[31:0], unused);
     if (number != LEVEL0)
       apb_transfer(1'b1, ADDR_DATA_HI, written[63:32], unused);
     apb_transfer(1'b1, ADDR_TABLE_CMD, command_word(number, address, 1'b0), unused);
-    cycles = apb_cycles_since(start_ns);
-    if (cycles < write_cycles_min) write_cycles_min = cycles;
-    if (cycles > write_cycles_max) write_cycles_max = cycles;
-    table_cycles[number] += cycles;
-    table_operations[number]++;
-    writes++;
+    count_word(number, start_ns, 1'b1);
   endtask
 
   task automatic read_word(input int number, input int address, input string element, input logic [63:0] data);
@@ -306,19 +313,13 @@ module memory_test_tb;
     logic [31:0] high;
     logic [63:0] expected;
     real         start_ns;
-    int          cycles;
     start_ns = $realtime;
     apb_transfer(1'b1, ADDR_TABLE_CMD, command_word(number, address, 1'b1), unused);
     apb_transfer(1'b0, ADDR_DATA_LO, 32'd0, low);
     high = 32'd0;
     if (number != LEVEL0)
       apb_transfer(1'b0, ADDR_DATA_HI, 32'd0, high);
-    cycles = apb_cycles_since(start_ns);
-    if (cycles < read_cycles_min) read_cycles_min = cycles;
-    if (cycles > read_cycles_max) read_cycles_max = cycles;
-    table_cycles[number] += cycles;
-    table_operations[number]++;
-    reads++;
+    count_word(number, start_ns, 1'b0);
     expected = stored_word(number, data);
     if ({high, low} !== expected)
       miscompare(number, address, element, expected, {high, low});
