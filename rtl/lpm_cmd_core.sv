@@ -268,10 +268,10 @@ module lpm_cmd_core (
 
   assign status_write = reg_write & (reg_index == 5'd1);
 
+  // LABEL_BASE has no reset, because it indexes the label table, which a
+  // core reset keeps. Software writes it with the tables after power-up.
   always_ff @(posedge clk) begin
-    if (srst) begin
-      label_base <= '0;
-    end else if (reg_write && reg_index == 5'd0) begin
+    if (reg_write && reg_index == 5'd0) begin
       label_base <= wr_data[19:0];
     end
   end
