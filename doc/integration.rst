@@ -71,10 +71,13 @@ and 32 for ``apb_rst_n``). The two may be released in either order.
 result buffer and credit logic, because the slice discards queued keys and
 results in flight and restarts its credit count at zero. The header editor
 returns its credits no earlier than the fourth ``core_clk`` edge after
-``core_rst_n`` rises. A core reset leaves the tables as they were but clears
-``LABEL_BASE``, the counters and ``STATUS``, so software writes
-``LABEL_BASE`` again after it. An APB access that completes with
-``apb_pslverr`` because of a core reset has had no effect and is repeated.
+``core_rst_n`` rises. A core reset leaves the tables and ``LABEL_BASE`` as
+they were and clears the counters and ``STATUS``, so traffic can resume as
+soon as ``key_ready`` rises, with no register written again. After power-up
+``LABEL_BASE`` is undefined, like the tables, and software writes it with
+the tables before it sends labeled keys. An APB access that completes with
+``apb_pslverr`` because of a core reset may have been applied, a table write
+whole, and is repeated.
 
 3. Parser key bus
 =================

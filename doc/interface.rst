@@ -230,8 +230,9 @@ their accesses complete with no wait state, except a valid write of
 ``TABLE_CMD``, which starts a table command. That write and every access to
 a core register are commands to the core side and complete when the core
 acknowledges them, so ``apb_pready`` stays low meanwhile. Only one command
-is outstanding, because APB has one transfer at a time. An access to an address not listed below completes with
-``apb_pslverr`` and has no effect. Read data of a failed access is zero.
+is outstanding, because APB has one transfer at a time. An access to an
+address not listed below completes with ``apb_pslverr`` and has no effect.
+Read data of a failed access is zero.
 
 3.2 Register map
 ----------------
@@ -260,7 +261,7 @@ apart by ``stepping``, since A1 adds ``STATUS`` bit 16 and ends a walk at a
 ``child_base`` of 511 (section 2.3). The compact derivative
 ``deming_lpm_compact`` has A1's function on a smaller outline, so it reads
 A1's ``ID`` and everything in this specification that holds for A1 holds for
-it.
+it. A write to ``ID`` completes without error and is ignored.
 
 =======  ==============  ==================================================
 Bits     Field           Value
@@ -270,8 +271,10 @@ Bits     Field           Value
 31:8     ``block``       0x4C504D
 =======  ==============  ==================================================
 
-The ``TABLE_CMD`` register holds the fields below. Its read returns the last
-value written. It has no reset.
+The ``TABLE_CMD`` register holds the fields below. Its read returns bits 17:0
+of the last write that started a table command, and bits 31:18 read 0. A
+write that completes with ``apb_pslverr`` without starting a command leaves
+it unchanged. It has no reset.
 
 =======  ==============  ==================================================
 Bits     Field           Meaning
@@ -289,7 +292,9 @@ the first-level table), with the parity bit computed by the slice, inverted
 when ``flip`` is 1. The written parity bit is ignored. A table read loads the
 stored word, parity bit included, into ``TABLE_DATA_HI`` and
 ``TABLE_DATA_LO`` before it completes (bits 63:32 read 0 for the first-level
-table). ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` have no reset.
+table). ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` have no reset. After a table
+read that ends with ``apb_pslverr``, or is cut off by an APB reset, they hold
+their old values or the word read.
 
 The ``STATUS`` register holds the bits below.
 
@@ -309,8 +314,13 @@ Bits     Field               Meaning
 =======  ==================  ==================================================
 
 A credit that arrives with 32 credits held is dropped and sets
-``credit_over``. Counters and ``STATUS`` are cleared by a core reset.
-``LABEL_BASE`` is cleared to 0 by a core reset.
+``credit_over``, unless a key takes a credit at that edge. Then both take
+effect and the count stays 32. An event in the cycle of a write that clears
+its sticky bit sets the bit again. A counter written in the cycle of an event
+reads 0 after it. Counters and ``STATUS`` are cleared by a core reset.
+
+``LABEL_BASE`` has no reset, so neither a core reset nor an APB reset
+changes it. After power-up it is undefined until software writes it.
 
 3.3 Table numbers
 -----------------
@@ -329,8 +339,9 @@ Number   Table                   Words    Bits
 
 ``PARITY_COUNT``\ *t* (offset 0x120 + 4\ *t*) counts words of table *t* that
 failed parity when read by a lookup pass, in bits 15:0, saturating at 0xFFFF.
-Table reads by command are not checked or counted. A write of any value
-clears the counter.
+A labeled pass checks only its label and next-hop words, and an IPv4 pass
+only its first-level, node and next-hop words. Table reads by command are not
+checked or counted. A write of any value clears the counter.
 
 4. Key and result ports
 =======================
@@ -341,10 +352,11 @@ clears the counter.
 A key is accepted at a rising ``core_clk`` edge where ``key_valid`` and
 ``key_ready`` are both high. ``key_ready`` is low from the third or fourth
 ``core_clk`` edge after ``core_rst_n`` falls until the third or fourth edge
-after it rises (section 6.1). ``key_valid`` may rise and fall
-without waiting for ``key_ready``. ``key_ready`` stays high while the queue has
-room for one more key besides the keys it holds and the entries reserved for
-labeled passes in flight, each of which may return as a recirculated key.
+after it rises (section 6.1). ``key_valid`` may rise and fall without
+waiting for ``key_ready``. ``key_ready`` is high after a ``core_clk`` edge
+exactly when the keys held and the entries reserved for labeled passes in
+flight, both counted after that edge, are fewer than ``KEY_QUEUE_DEPTH``. A
+reserved entry is held because its pass may return as a recirculated key.
 
 4.2 Result port and credits
 ---------------------------
@@ -395,13 +407,17 @@ write of a child word, then a parent   a lookup sees the child only after
                                        the parent's write is issued
 recirculated key and parser key at     both are written, the recirculated
 one edge                               key first (nearer the head)
-credit arriving with a result          both take effect; the count is
+credit arriving as a key is issued     both take effect; the count is
                                        unchanged
 credit arriving during core reset      ignored
 command while core is in reset         completes with ``apb_pslverr``, no
                                        effect
 core reset during a command            completes with ``apb_pslverr``; a
                                        table write is either whole or absent
+``LABEL_BASE`` write and a labeled     a pass issued before the write is
+lookup                                 applied uses the old base, a pass
+                                       issued after it the new one; the
+                                       write completes after it is applied
 APB reset during a command             the core finishes the command; its
                                        acknowledgement is discarded
 =====================================  ====================================
@@ -418,29 +434,32 @@ edge and no macro pin or clock-gate enable moves between edges. The reset
 takes effect at the third ``core_clk`` edge after ``core_rst_n`` falls, or the
 fourth where the first synchronizer stage resolves late, and ends at the
 third or fourth edge after it rises. While it is in effect the queue,
-pipeline, credits, counters, ``STATUS`` and ``LABEL_BASE`` are cleared,
-``key_ready`` and ``res_valid`` are low, and credits are ignored. A key
-accepted in the two edges before the reset takes effect is discarded with the
-rest of the queue, as the parser and header editor share the reset. Table
-contents are kept.
+pipeline, credits, counters and ``STATUS`` are cleared, ``key_ready`` and
+``res_valid`` are low, and credits are ignored. A key accepted in the two
+edges before the reset takes effect is discarded with the rest of the queue,
+as the parser and header editor share the reset. Table contents and
+``LABEL_BASE`` are kept.
 
 A command waiting on the APB side completes with ``apb_pslverr``, and an
 access that needs the core while the APB side sees the core in reset
 waits up to four ``apb_clk`` cycles and then completes with ``apb_pslverr``,
 without a request. The four cycles count only once the acknowledgement of
-the previous command is seen low. The wait lets an access made in the first cycle after the
-core's release succeed, although the synchronizers still show the reset. The core side
+the previous command is seen low. The wait lets an access whose setup phase
+begins at the first ``apb_clk`` rising edge after ``core_rst_n`` rises
+succeed, although the synchronizers still show the reset. The core side
 accepts a new command only after it has seen the request low.
 
-After a command ends with ``apb_pslverr`` because of a core reset, the APB
-side waits 32 ``apb_clk`` cycles, the length of the longest command, and
-then until it has seen the acknowledgement low, before it starts another
-command. An access arriving meanwhile waits with ``apb_pready`` low. The wait
-covers a core that left reset and took the command just before the APB side
-saw the reset, so that its late acknowledgement can never complete the next
-command. An acknowledgement and a core reset seen at the same ``apb_clk``
-edge complete the command without error, because the acknowledgement shows
-that the command was applied.
+After a command whose request was raised ends with ``apb_pslverr`` because of
+a core reset, the APB side waits 32 ``apb_clk`` cycles, the length of the
+longest command, and then until it has seen the acknowledgement low, before
+it starts another command. A refusal without a request is not followed by the
+wait. An access to a core register or a valid ``TABLE_CMD`` write that
+arrives meanwhile waits with ``apb_pready`` low, and the APB-side registers
+(section 3.1) answer at once. The wait covers a core that left reset and
+took the command just before the APB side saw the reset, so that its late
+acknowledgement can never complete the next command. An acknowledgement and
+a core reset seen at the same ``apb_clk`` edge complete the command without
+error, because the acknowledgement shows that the command was applied.
 
 6.2 APB reset
 -------------
@@ -449,8 +468,9 @@ that the command was applied.
 synchronizer. It clears the APB side's handshake state and ``apb_pready``. A
 command already taken by the core finishes there, and its acknowledgement is
 discarded. After the reset ends the APB side waits until it has seen the
-acknowledgement low before it starts another command, and an access arriving
-meanwhile waits.
+acknowledgement low before it starts another command. An access to a core
+register or a valid ``TABLE_CMD`` write that arrives meanwhile waits with
+``apb_pready`` low, and the APB-side registers answer at once.
 
 6.3 Minimum lengths
 -------------------
@@ -466,9 +486,10 @@ Reset              Minimum                Set by
                                           cycles) and the core's two-flop
                                           synchronizers (3 core cycles)
 ``apb_rst_n``      32 ``apb_clk`` cycles  the longest command: request
-                                          synchronizer, 32-cycle bubble wait,
-                                          15 cycles to the next-hop table,
-                                          acknowledgement returned low
+                                          synchronizer, 33 edges to a forced
+                                          bubble's issue, 18 to a next-hop
+                                          read's acknowledgement, which then
+                                          returns low
 =================  =====================  ======================================
 
 The first access after a reset may come in the first cycle after its release.

@@ -62,14 +62,14 @@ Edge     Stage        Work
                       written at the same edge through the second write port
 0        issue        queue head, update bubble or nothing loaded into the
                       issue register
-1        read 0       ``u_level0`` samples ``dest[31:24]`` and ``u_label``
-                      samples ``label - LABEL_BASE`` (subtract and range check
-                      in the cycle before)
-2        register 0   both words captured in read registers beside the macros
+1        read 0       ``u_level0`` (IPv4 pass) samples ``dest[31:24]`` or
+                      ``u_label`` (labeled pass) samples ``label - LABEL_BASE``
+                      (subtract and range check in the cycle before)
+2        register 0   word captured in a read register beside the macro
 3        walk 0       level-0 decode drives the level-1 node address or ends
                       the walk, label decode picks swap, pop or pop-and-route,
-                      parity of both words is checked, and a pop-and-route key
-                      is written back to the queue
+                      parity of the word read is checked, and a pop-and-route
+                      key is written back to the queue
 4 to 14  register k   node word of level *k* captured at edge 2k+2 (k = 1 to 6)
 5 to 13  walk k       slot select, bitmap count and base add of level *k* drive
                       the address of level *k+1* at edge 2k+3 (k = 1 to 5)
@@ -300,10 +300,11 @@ entries are clock gated.
 5.2 Key ready
 -------------
 
-``key_ready`` is a register. It is high only when the entries in use, plus the
-entries reserved by labeled passes in flight (section 2.3), plus the writes of
-the coming edge, leave room in the queue. It is low during core reset. A
-parser key and a recirculated key at the same edge are both written.
+``key_ready`` is a register. It is high after a ``core_clk`` edge exactly
+when the keys held and the entries reserved by labeled passes in flight
+(section 2.3), both counted after that edge, are fewer than
+``KEY_QUEUE_DEPTH``. It is low during core reset. A parser key and a
+recirculated key at the same edge are both written.
 
 5.3 Credits
 -----------
@@ -363,7 +364,9 @@ Reset           Synchronizer                  Use
 The core reset is synchronized in both assertion and release, so no macro pin
 or clock-gate enable moves between edges and a table write in progress either
 completes or does not start. Registers that need no reset (queue entries, stage
-data, read registers, the write bus) have none. The APB command and data
+data, read registers, the write bus) have none. ``LABEL_BASE`` has none either,
+because the label table that it indexes keeps its contents through a core
+reset. The APB command and data
 registers have no reset either, so a reset of one side alone never changes what
 the other side samples. What each reset does alone is given in the Deming-LPM
 Interface Specification, section 6.
@@ -382,25 +385,25 @@ synchronizer sees the core-in-reset flag within three ``apb_clk`` edges
 An APB reset alone must last until a command already taken by the core has
 been acknowledged and the acknowledgement has fallen again. Otherwise a late
 acknowledgement of the old command can complete a new one that is never
-applied. The longest command is a next-hop table command forced after the
-full bubble wait. Its steps are listed below.
+applied. The longest command is a next-hop table read forced after the full
+bubble wait. Its steps are listed below.
 
 =============================================  =======  ======
 Step                                           Cycles   Time
 =============================================  =======  ======
 request through the core's synchronizer        3 core   24 ns
-bubble wait                                    32 core  256 ns
-issue to the next-hop table                    15 core  120 ns
-acknowledgement register                       1 core   8 ns
+capture and command decode                     2 core   16 ns
+bubble request to its issue, after the wait    33 core  264 ns
+issue to the acknowledgement of a read         18 core  144 ns
 acknowledgement through the APB synchronizer   3 APB    60 ns
 request seen low by the core                   3 core   24 ns
 acknowledgement register falls                 1 core   8 ns
-total                                                   500 ns
+total                                                   540 ns
 =============================================  =======  ======
 
-The total is 25 ``apb_clk`` cycles, and the minimum is rounded up to 32
+The total is 27 ``apb_clk`` cycles, and the minimum is rounded up to 32
 ``apb_clk`` cycles (640 ns). The low acknowledgement is seen on the APB side
-by 560 ns, also within the minimum. After its reset the APB side waits until it
+by about 600 ns, also within the minimum. After its reset the APB side waits until it
 has seen the acknowledgement low before it raises a new request.
 
 When both resets are asserted together, each keeps its own minimum and they
