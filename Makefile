@@ -19,7 +19,9 @@ block_files   = $(foreach file,$(1),$(firstword $(wildcard $(BLOCK_DIR)/$(file))
 # yosys abc hangs on a long TMPDIR.
 export TMPDIR = /tmp
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk \
+# A call names its stages in order, as in do-5_2_route do-5_3_fillcell, so
+# the flow's make takes no job slots from an outer -j.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk \
        WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
        $(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
 

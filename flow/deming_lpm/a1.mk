@@ -14,7 +14,7 @@ A1_GATES    = $(A1_RESULTS)/6_0_a1_gates.tcl
 # trial run.
 A1_ROUTE_ITERATIONS ?= 64
 
-A1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk \
+A1_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk \
           WORK_HOME=$(WORK) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(NUM_CORES)
 
 A1_SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
