@@ -45,6 +45,10 @@ set rerouted {}
 
 global_route -start_incremental
 
+# A layout's own clock repair, where its setup names one. It comes before
+# the setup and hold repairs, so that they time the clock that it leaves.
+if {[info exists ::env(ECO_CLOCK_TCL)]} { source $::env(ECO_CLOCK_TCL) }
+
 # ----------------------------------------------------------------------------
 # Antennas left by the router
 # ----------------------------------------------------------------------------
@@ -264,8 +268,6 @@ utl::report "Write bus delay cells: $delayed"
 # ----------------------------------------------------------------------------
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
-# A layout's own clock repair, where its setup names one
-if {[info exists ::env(ECO_CLOCK_TCL)]} { source $::env(ECO_CLOCK_TCL) }
 
 # Nets of new, moved or resized cells lose their wires and are routed again.
 lappend rerouted {*}[changed_nets $before]

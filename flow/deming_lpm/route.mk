@@ -24,3 +24,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ----------------------------------------------------------------------------
 # No decap cells: placed after routing they break Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+# Clock leaves over the slew target are split on the routed extraction.
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl
