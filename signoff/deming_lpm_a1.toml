@@ -93,8 +93,8 @@ except = [
     "spare_*_sg13g2_and4_1", "spare_*_sg13g2_and3_1", "spare_*_sg13g2_nor2b_1", "spare_*_sg13g2_sdfrbpq_1",
     # Loads of slot_leaf and slot_child, now driven by the forcing nor2b
     "u_walk*._674_", "u_walk*._681_", "u_walk*._686_", "u_walk*._696_", "u_walk*._702_", "u_walk*._703_",
-    "u_walk*._806_", "u_walk2.place11853", "u_walk3.place11852", "u_walk3.wire13570",
-    "u_walk6._505_", "u_walk6._511_", "u_walk6._516_", "u_walk6._525_", "u_walk6._531_", "u_walk6._532_",
+    "u_walk*._806_", "u_walk2.place11866", "u_walk3.place11865",
+    "u_walk6._512_", "u_walk6._519_", "u_walk6._523_", "u_walk6._532_", "u_walk6._538_", "u_walk6._539_",
     # Read data register of STATUS bit 16
     "u_cmd_core.cmd_rdata[16]$_DFF_P_",
     # APB read data bit 4, whose core read term now passes the stepping nor2b
@@ -104,8 +104,8 @@ reason = """in each walk level the spare and4, and3 and nor2b gates decode child
 registers and drive slot_leaf and slot_child in place of the slot select, so every load of those nets, and \
 the repair buffers on them, reads a spare output; one spare flop with spare gates holds STATUS bit 16 from \
 the label parity error and the STATUS write strobe and drives the D pin of read data bit 16, through \
-three spare repeaters around rows B and C, with one more repeater beside the hold gate for the antenna \
-rule; three spare gates set ID bit 4, the stepping, on a local read of offset 0x000 through the core \
+three spare repeaters around rows B and C; a spare antenna diode takes the antenna rule on one rerouted \
+node word; three spare gates set ID bit 4, the stepping, on a local read of offset 0x000 through the core \
 read term of APB read data bit 4 (Deming-LPM Specification, section 10)"""
 
 # No instance is added, removed, moved or resized in a metal-only respin.
