@@ -29,7 +29,8 @@ RTL            = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 SDC            = $(wildcard flow/sdc/*.sdc)
 SETUP          = $(sort $(BASE_DIR)/config.mk $(BLOCK_DIR)/config.mk) $(wildcard $(BLOCK_DIR)/layer_rc.tcl)
 FLOORPLAN_TCL  = $(call block_files,outline.tcl tracks.tcl fastroute.tcl scan.tcl macros.tcl rows.tcl pdn.tcl pin_escape.tcl spares.tcl)
-PLACE_TCL      = $(call block_files,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl) scripts/clock_root.tcl
+PLACE_TCL      = $(call block_files,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl) scripts/clock_root.tcl \
+                 $(wildcard $(BLOCK_DIR)/issue_place.tcl)
 CTS_TCL        = $(call block_files,cts.mk clock_pins.tcl clock_trunk.tcl post_cts.tcl)
 GRT_TCL        = $(call block_files,route.mk fastroute.tcl flop_sizes.tcl)
 ROUTE_TCL      = $(call block_files,route.mk)

@@ -19,6 +19,13 @@ export CORE_OUTLINE     = 1740.96 1304.10
 export UTILIZATION_BAND = 0.50 0.596
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The issue unit and key queue are held in channel 1 before the scan chains
+# are stitched.
+export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/issue_place.tcl
+
+# ----------------------------------------------------------------------------
 # Parasitic estimates
 # ----------------------------------------------------------------------------
 export LAYER_PARASITICS_FILE = $(COMPACT_DIR)/layer_rc.tcl
