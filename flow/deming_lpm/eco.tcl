@@ -172,14 +172,17 @@ report_slack "Flops at their limits"
 # gates that have no larger size: an o21ai_1 driving 41 fF into the capture
 # flop with 0.65 ns of slew, another on 49 fF with 0.76 ns, and a nand2_2
 # driving a 630 um wire of 198 fF with 0.97 ns. Repair sized what it could
-# and inserted no buffer on them. A driver on a path within 0.1 ns of failing
+# and inserted no buffer on them. A driver on a path within 0.3 ns of failing
 # whose output slew exceeds 0.3 ns hands its loads to a buffer beside it, of
 # drive 8 above 100 fF and of drive 4 below, until no such driver is left on
 # those paths. On run-21's routed database this took 12 buffers and raised
 # the walk hop from -0.180 ns to +1.058 ns on sign-off parasitics, the new
-# short nets between driver and buffer left unextracted.
+# short nets between driver and buffer left unextracted. The margin covers
+# stepping A1's change 1, which cannot resize and adds about 0.16 ns to a
+# walk hop (run-36: walk 4's hop +0.10 ns in A0 with a margin of 0.1 ns,
+# -0.06 ns in A1).
 set weak_slew    0.30
-set weak_margin  0.10
+set weak_margin  0.30
 set weak_loads   100
 set weak_buffers 0
 set weak_small [[ord::get_db] findMaster sg13g2_buf_4]
