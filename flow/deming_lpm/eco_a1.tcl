@@ -195,6 +195,16 @@ proc signal_nets {net} {
     return $found
 }
 
+# The net that a repair buffer tree starts from. A tap found on one branch
+# may join any other, so the search for the nearest pin starts there.
+proc signal_root {net} {
+    while {1} {
+        set driver [driver_pin $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
 proc net_points {nets} {
     set points {}
     foreach net $nets {
@@ -289,7 +299,7 @@ foreach entry $a1_nets {
     lassign $entry key kind name pin loads map_key
     switch $kind {
         tap {
-            set net [[find_iterm $name $pin] getNet]
+            set net [signal_root [[find_iterm $name $pin] getNet]]
             set driver [driver_pin $net]
             dict set fixed $key [net_points [signal_nets $net]]
             dict set signal $key [dict get $fixed $key]
