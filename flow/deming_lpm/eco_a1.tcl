@@ -553,7 +553,12 @@ proc refined_cost {index location trial spot} {
     expr {[distance $spot $location] > $::search_radius ? 1e18 : [gate_cost $index $trial]}
 }
 
-set search_radius [expr {300 * $dbu}]
+# The radius lets a gate cross rows B and C (544 um between the channels).
+# A gate with a tied-high input chooses before its neighbours, so the reset
+# inverter of change 2 first lands beside the reset tree in channel 1 while
+# its only load, the hold gate, stands in channel 2 (run-36: 410.7 fF and
+# 5.3 ns of slew on its output round the macros).
+set search_radius [expr {600 * $dbu}]
 for {set sweep 0} {$sweep < 10} {incr sweep} {
     set moves 0
     for {set index 0} {$index < $gate_count} {incr index} {
