@@ -113,7 +113,7 @@ def label_parity_gates():
         ("sg13g2_and3_1", "a1_clear",
          [("A", "status_write"), ("B", "wr_data[16]"), ("C", "a1_parity_n"), ("X", "a1_clear")]),
         ("sg13g2_nor2b_1", "a1_run",
-         [("A", "srst"), ("B_N", HIGH), ("Y", "a1_run")]),
+         [("A", "a1_reset_3"), ("B_N", HIGH), ("Y", "a1_run")]),
         ("sg13g2_nor2b_1", "a1_idle",
          [("A", "label_parity_seen"), ("B_N", "a1_parity_n"), ("Y", "a1_idle")]),
         ("sg13g2_nor2b_1", "a1_hold",
@@ -122,6 +122,16 @@ def label_parity_gates():
          [("A", "a1_clear"), ("B_N", "a1_hold"), ("Y", "a1_sticky_next")]),
         (FLOP, "a1_label_parity",
          [("CLK", "clk"), ("D", "a1_sticky_next"), ("RESET_B", HIGH), ("Q", "label_parity_seen")]),
+
+        # Repeaters from the reset tree, whose nearest tap with room under
+        # the fanout limit can lie in channel 1, two macro rows from the
+        # hold gate
+        ("sg13g2_and3_1", "a1_reset_1",
+         [("A", "srst"), ("B", "srst"), ("C", "srst"), ("X", "a1_reset_1")]),
+        ("sg13g2_and3_1", "a1_reset_2",
+         [("A", "a1_reset_1"), ("B", "a1_reset_1"), ("C", "a1_reset_1"), ("X", "a1_reset_2")]),
+        ("sg13g2_and3_1", "a1_reset_3",
+         [("A", "a1_reset_2"), ("B", "a1_reset_2"), ("C", "a1_reset_2"), ("X", "a1_reset_3")]),
 
         # Repeaters to the read data, which lies across two macro rows
         ("sg13g2_and3_1", "a1_seen_1",

@@ -553,12 +553,7 @@ proc refined_cost {index location trial spot} {
     expr {[distance $spot $location] > $::search_radius ? 1e18 : [gate_cost $index $trial]}
 }
 
-# The radius lets a gate cross rows B and C (544 um between the channels).
-# A gate with a tied-high input chooses before its neighbours, so the reset
-# inverter of change 2 first lands beside the reset tree in channel 1 while
-# its only load, the hold gate, stands in channel 2 (run-36: 410.7 fF and
-# 5.3 ns of slew on its output round the macros).
-set search_radius [expr {600 * $dbu}]
+set search_radius [expr {300 * $dbu}]
 for {set sweep 0} {$sweep < 10} {incr sweep} {
     set moves 0
     for {set index 0} {$index < $gate_count} {incr index} {
@@ -705,7 +700,12 @@ dict for {first ends} $repeaters {
 # ----------------------------------------------------------------------------
 # Spare report and limits
 # ----------------------------------------------------------------------------
-# A repeater's distance is from its point on the path.
+# A repeater's distance is from its point on the path. A repeater only
+# splits a wire, so its spare may stand up to 150 um from that point, which
+# lengthens its two segments by as much at most. On run-36's A0 the free
+# and3 nearest to the middle point of the reset chain's 1,940 um path, in
+# the west lane, stood 121.8 um from it.
+set repeater_reach [expr {150.0 * $dbu}]
 set handle [open $reports/6_0_a1_spares.rpt w]
 puts $handle [format "%-6s  %-28s  %-16s  %-32s  %8s  %s" change gate master spare reach location]
 set far {}
@@ -713,7 +713,8 @@ for {set index 0} {$index < $gate_count} {incr index} {
     lassign [lindex $a1_gates $index] change instance name master pins
     lassign [dict get $choice $index] inst group location
     set reach_gap [expr {[dict exists $repeater_gap $index] ? [dict get $repeater_gap $index] : [reach_gap $index $placed]}]
-    if {$reach_gap > $reach} { lappend far "$instance/$name ([$inst getName], [format %.1f [um $reach_gap]] um)" }
+    set limit [expr {[dict exists $repeater_gap $index] ? $repeater_reach : $reach}]
+    if {$reach_gap > $limit} { lappend far "$instance/$name ([$inst getName], [format %.1f [um $reach_gap]] um)" }
     puts $handle [format "%-6s  %-28s  %-16s  %-32s  %5.1f um  (%.2f %.2f)" $change $instance/$name $master \
         [$inst getName] [um $reach_gap] [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
 }
