@@ -704,7 +704,7 @@ dict for {first ends} $repeaters {
 # splits a wire, so its spare may stand up to 150 um from that point, which
 # lengthens its two segments by as much at most. On run-36's A0 the free
 # and3 nearest to the middle point of the reset chain's 1,940 um path, in
-# the west lane, stood 121.8 um from it.
+# the east lane, stood 121.8 um from it.
 set repeater_reach [expr {150.0 * $dbu}]
 set handle [open $reports/6_0_a1_spares.rpt w]
 puts $handle [format "%-6s  %-28s  %-16s  %-32s  %8s  %s" change gate master spare reach location]
