@@ -32,9 +32,61 @@ foreach inst [$block getInsts] {
     [$buffer findITerm X] connect $net
     $clock disconnect
     $clock connect $net
+    lappend new_leaf_pins $pin
     lappend ::rerouted $leaf $parent
     utl::report [format "Clock pin %s (%.3f ns) takes %s on %s" [get_full_name $pin] [get_property $pin slew_max] [$buffer getName] [$parent getName]]
     incr moved_sinks
 }
 utl::report "Registers moved to a leaf of their own: $moved_sinks"
-if {$moved_sinks} { detailed_placement }
+
+# Leaves over the fanout limit
+# In run-36 the tree builder left five gated nets of the side pipe with one
+# buffer driving 16 registers, against the Liberty fanout limit of 8. Such a
+# leaf hands the half of its registers farther along x to a buffer at their
+# centre on its input net.
+set split_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst findITerm A] eq "NULL"} continue
+    set leaf [[$inst findITerm X] getNet]
+    if {$leaf eq "NULL"} continue
+    set loads {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] <= 8} continue
+    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach entry $far {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+    }
+    set parent [[$inst findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $clock_master clock_eco_fanout_$split_leaves]
+    set net [odb::dbNet_create $block clock_eco_fanout_${split_leaves}_net]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} { lappend new_leaf_pins $pin }
+    }
+    lappend ::rerouted $leaf $parent
+    utl::report "Leaf [$leaf getName]: [llength $far] of [llength $loads] registers take [$buffer getName]"
+    incr split_leaves
+}
+utl::report "Leaves split at the fanout limit: $split_leaves"
+if {$moved_sinks || $split_leaves} { detailed_placement }
+
+# The new leaf nets have no extraction when hold is repaired, so their
+# registers are repaired against 50 ps more hold uncertainty. In run-36 a
+# register moved to a leaf of its own missed hold by 31 ps at the fast
+# corner after routing. The setting lives in this session only.
+if {[info exists new_leaf_pins] && [llength $new_leaf_pins]} {
+    set_clock_uncertainty -hold 0.10 $new_leaf_pins
+}
