@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
     [$buffer findITerm X] connect $net
     $clock disconnect
     $clock connect $net
-    lappend new_leaf_pins $pin
+    lappend moved_pins $pin
     lappend ::rerouted $leaf $parent
     utl::report [format "Clock pin %s (%.3f ns) takes %s on %s" [get_full_name $pin] [get_property $pin slew_max] [$buffer getName] [$parent getName]]
     incr moved_sinks
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $net
         set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin ne ""} { lappend new_leaf_pins $pin }
+        if {$pin ne ""} { lappend split_pins $pin }
     }
     lappend ::rerouted $leaf $parent
     utl::report "Leaf [$leaf getName]: [llength $far] of [llength $loads] registers take [$buffer getName]"
@@ -84,9 +84,11 @@ utl::report "Leaves split at the fanout limit: $split_leaves"
 if {$moved_sinks || $split_leaves} { detailed_placement }
 
 # The new leaf nets have no extraction when hold is repaired, so their
-# registers are repaired against 50 ps more hold uncertainty. In run-36 a
-# register moved to a leaf of its own missed hold by 31 ps at the fast
-# corner after routing. The setting lives in this session only.
-if {[info exists new_leaf_pins] && [llength $new_leaf_pins]} {
-    set_clock_uncertainty -hold 0.10 $new_leaf_pins
-}
+# registers are repaired against more hold uncertainty, in this session
+# only. A moved register's buffer hangs on its leaf's input net, whose wire
+# now reaches out to it: in run-36 one such register was clocked 0.36 ns
+# later at the fast corner than its launching neighbour once routed, and
+# missed hold by 31 ps after repair against 0.10 ns. The moved registers
+# take 0.45 ns, and the registers of split leaves, which met hold, 0.10 ns.
+if {[info exists split_pins]} { set_clock_uncertainty -hold 0.10 $split_pins }
+if {[info exists moved_pins]} { set_clock_uncertainty -hold 0.45 $moved_pins }
