@@ -286,3 +286,35 @@ D6    A clock leaf that spans more than 1,000 um    Walk 3's scattered registers
       the extraction gets a leaf of its own.        stayed under both and reached 200 ps
                                                     (run-32).
 ====  ============================================  ============================================  ==============================
+
+LABEL_BASE and the core reset
+=============================
+
+The change that takes the core reset off ``LABEL_BASE`` was reviewed by
+working cases through the changed RTL, stepping A1's patch and the
+documents: power-up from a random state, each reset alone and both, a
+``LABEL_BASE`` write in each cycle around a core reset, scan, the label
+macro's address pins, the four-state reset test and the crossings. The
+findings are listed below.
+
+====  ============================================  ========  ============================================  ==============================
+Id    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+B1    A core reset cleared ``LABEL_BASE`` while     high      ``LABEL_BASE`` has no reset. After power-up   ``+test=core_reset`` (labeled
+      the label table kept its contents. Labeled              it is undefined until software writes it      keys through six core resets
+      keys accepted when ``key_ready`` rose, about            with the tables (Deming-LPM Interface         of the minimum length)
+      15 core cycles before an APB write can                  Specification, section 3.2).
+      apply, took entry ``label`` in place of
+      ``label - LABEL_BASE``, or missed.
+
+B2    The released A0 database loads 0 into each    high      A0 is laid out again from the changed RTL on  run-36 (A0 equivalence, A1's
+      ``label_base`` register under the core                  its frozen outline, A1's script respins that  frozen and XOR checks against
+      reset (one a21oi a bit), so it is no longer             layout, and A1's frozen exceptions are taken  the new A0)
+      equivalent to the changed RTL, and A1's                 from it.
+      frozen exceptions name repair buffers of
+      the released placement.
+
+B3    The documents state the new behaviour, while  medium    The documents describe release 1.4, whose     run-36,
+      release 1.3's layouts still clear                       layouts carry the change. Release 1.3's       ``runs/releases.rst``
+      ``LABEL_BASE`` in a core reset.                         behaviour is kept in the release list.
+====  ============================================  ========  ============================================  ==============================

@@ -744,6 +744,14 @@ and the worst clock pin slew at each corner that it runs. It fails if an SRAM
 is clocked after its read register or if, at the typical corner, a clock pin
 exceeds the slew limit.
 
+The tree builder can give one leaf two far runs of registers under the span
+bound of section 13.6. The ECO stage therefore splits every leaf with a
+register clock pin over 0.15 ns at the slow corner on the routed extraction
+into runs of at most 150 um along x, each run but the nearest on a leaf
+buffer of its own (``flow/deming_lpm/eco_clock.tcl``), before the setup and
+hold repairs. In run-36 it split three leaves of walks 1 and 3, and the
+worst clock pin slew at the typical corner fell from 238 ps to 113 ps.
+
 9. Timing budgets
 =================
 
@@ -808,16 +816,17 @@ Change 1 lands on the one-cycle walk path. The decode runs from the
 ``child_base`` register bits in parallel with the slot select, so the path
 gains one nor2b and uses part of the 1 ns kept for it (section 9).
 
-Change 2 takes 19 gates and the flop in the layout, one of them a repeater
-for the antenna rule. The label parity error and the ``STATUS`` write strobe
-are in channel 1 and the ``STATUS`` read data in channel 2, so one of its
-signals must cross rows B and C through a lane, about 2.1 mm. The flop and its next-state gates stand in channel 1, where the
-strobe arrives late in the cycle and passes only two gates, and three spare
-and3 gates with their inputs joined repeat the flop's output on its way to
-the read data. The inverted core reset that enables the hold term is driven
-from a group with a tie-high cell about 330 um away. The fourth repeater, a
-spare and4 with its inputs joined 6.5 um from the hold gate, ends that wire
-on four gate inputs, which keeps it under the antenna ratio.
+Change 2 takes 21 gates and the flop in the layout, six of them repeaters.
+The ``STATUS`` write strobe arrives late in the cycle and passes only two
+of the next-state gates. In the A0 layout of run-36 the flop, its
+next-state gates and the ``STATUS`` read data stand in channel 2 beside the
+command core, and three spare and3 gates with their inputs joined repeat
+the flop's output on its 440 um way to the read data. The inverted core
+reset that enables the hold term taps the reset tree at its nearest branch
+with room under the fanout limit, which lies in channel 1, so three more
+repeaters carry the reset round rows B and C through the east lane, about
+1.9 mm. A spare antenna diode beside the inverter keeps the last segment
+under the antenna ratio.
 
 Change 3 takes three gates. A0's synthesis folds the ``ID`` constant into
 the APB read data logic, so no net carries the ``ID`` select alone. Read
@@ -972,7 +981,10 @@ A1 gate count, after ``make synth a1-synth``).
 The RTL is frozen at commit 610d5a6 (stepping A0). After freeze an RTL
 change needs a reason from a report, a review or a failing test, and that
 reason is written in its commit. Stepping A1 is the patch in ``eco/`` and
-leaves the A0 RTL as it is.
+leaves the A0 RTL as it is. One change to A0's RTL followed a failing test
+after both steppings were released: ``LABEL_BASE`` has no reset (commit
+0636f9c). A0 was laid out again on the same outline and A1 respun on that
+layout.
 
 The outline is fixed from the measured cell area, spares included and fill
 excluded, as a core of 1.250 + *A* / 0.56 mm2 at 1.3 to 1, rounded to whole
@@ -1094,6 +1106,14 @@ channel 2   38 rows, 143.64 um        0.121 mm2            60%         56.4%
 On the frozen outline channel 1 planned 70.5% and reached 64.0% on the
 final layout. The ten rows raise its final density to about 71% for the
 same cells, which the global route judges (section 13.6).
+
+The timing-driven placer pulls part of the issue unit toward the command
+core in channel 2, so that the credit and queue-count paths cross the lanes
+twice (run-29: 144 cells; run-36: 149 cells and -1.062 ns of setup routed).
+After global placement every cell of ``u_issue`` and ``u_key_queue`` above
+channel 1 therefore moves straight down into its upper 100 um
+(``flow/deming_lpm_compact/issue_place.tcl``), where A0's placer leaves
+them.
 
 13.4 Lanes, pins and spares
 ---------------------------

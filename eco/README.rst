@@ -92,9 +92,10 @@ Change  Instance         Cells                                        Count
 1       each of walks    2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
         1 to 5
 1       walk 6           2 ``and4``, 1 ``and3``, 2 ``nor2b``          5
-2       command core     next state: 1 ``and3``, 5 ``nor2b``;         19
-                         repeaters: 3 ``and3``; read data: 1
-                         ``and3``, 8 ``nor2b``; one flop
+2       command core     next state: 1 ``and3``, 5 ``nor2b``;         22
+                         repeaters: 3 ``and3`` from the reset
+                         tree, 3 ``and3`` to the read data; read
+                         data: 1 ``and3``, 8 ``nor2b``; one flop
 3       APB interface    1 ``and3``, 2 ``nor2b``                      3
 ======  ===============  ===========================================  =====
 
@@ -102,14 +103,13 @@ Walk 6 needs no ``nor2b`` for the child bit, because the last level ignores
 the child map. In the A0 netlist part of walk 6's ``slot_leaf`` loads take
 the net's complement from the input of the inverter that drives it, so
 those loads move to one more ``nor2b`` that inverts the forced net. Change 1
-takes 30 cells, change 2 takes 19 and change 3 takes 3, against 30 each.
-The layout adds to change 2 the repeater that the antenna repair places
-beside the hold gate (Deming-LPM Specification, section 10), which
-``count_a1_gates.sh`` does not count.
+takes 30 cells, change 2 takes 22 and change 3 takes 3, against 30 each.
 
 The next-state gates of change 2 take the ``STATUS`` write strobe through two
-gates only, because the strobe is the latest of their inputs. The flop and
-those gates stand in channel 1 beside the strobe, and the ``STATUS`` read
-data lies in channel 2. The three repeaters carry the flop's output around
-rows B and C through the west lane, so that no cell drives more than about
-a quarter of that wire.
+gates only, because the strobe is the latest of their inputs. In the A0
+layout of run-36 the flop, those gates and the ``STATUS`` read data all
+stand in channel 2 beside the command core, and three repeaters carry the
+flop's output 440 um to the read data. The reset tree's branch with room
+under the fanout limit nearest to the hold term lies in channel 1, so three
+more repeaters carry the core reset 1,940 um round rows B and C through the
+east lane, and no cell drives more than about a quarter of either wire.
