@@ -31,23 +31,23 @@ Clock         Rate      Relation
 
 The port budgets are counted from the mean arrival of each clock at the
 slice's port registers, so the chip's clock tree must balance the slice's
-insertion delay, which the hand-off timing views give. The views of the
-release run (run-27, commit b1f5e0a, ``clock_insertion.txt`` beside the
+insertion delay, which the hand-off timing views give. The views of
+release 1.4 (run-36, commit f3b172c, ``clock_insertion.txt`` beside the
 views) give the figures below, in ns, from the clock pin to the clocked
 pins; the register mean is the rising edge's mean arrival at the flops.
 Stepping A1 keeps A0's tree, and its views are written the same way. Its
-new loads move ``core_clk``'s register mean by 3 to 6 ps (2.396 ns slow,
-1.518 ns typical, 1.026 ns fast) and its extremes by at most 5 ps.
+new loads move ``core_clk``'s register mean by 1 to 3 ps (2.298 ns slow,
+1.456 ns typical, 0.987 ns fast) and its extremes by at most 3 ps.
 
 ======  ============  =============  =============  =============
 Corner  Clock         min (rise)     max (rise)     register mean
 ======  ============  =============  =============  =============
-slow    ``core_clk``  1.959          2.669          2.390
-slow    ``apb_clk``   0.543          0.579          0.561
-typ     ``core_clk``  1.226          1.697          1.514
-typ     ``apb_clk``   0.351          0.373          0.363
-fast    ``core_clk``  0.822          1.143          1.023
-fast    ``apb_clk``   0.243          0.259          0.252
+slow    ``core_clk``  1.854          2.699          2.295
+slow    ``apb_clk``   0.399          0.477          0.431
+typ     ``core_clk``  1.165          1.734          1.454
+typ     ``apb_clk``   0.254          0.306          0.275
+fast    ``core_clk``  0.790          1.190          0.986
+fast    ``apb_clk``   0.174          0.208          0.187
 ======  ============  =============  =============  =============
 
 The SRAM clock pins are on the same tree and arrive first (the min column);
@@ -164,7 +164,7 @@ chip routes over the block only on TopMetal2.
 
 The slice has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 and every flop is on one of them. Seven are clocked by ``core_clk`` and one
-by ``apb_clk``. Their lengths on the final layouts of run-34 are listed
+by ``apb_clk``. Their lengths on the final layouts of run-36 are listed
 below (``make scan-shift``, which traces each chain and shifts a pattern
 through it).
 
@@ -204,8 +204,8 @@ enable low, so shifting never writes a table.
 ---------------------------
 
 For stuck-at ATPG the nine macros are black boxes. The registers on each
-side of them are listed below by chain, from ``make scan-report`` (run-35)
-on run-34's final layout of A0. Stepping A1 and the compact derivative have
+side of them are listed below by chain, from ``make scan-report`` on
+run-36's final layout of A0. Stepping A1 and the compact derivative have
 the same capture and write enable registers, and their walk change adds
 registers to the fan-in of the enables.
 
@@ -215,13 +215,13 @@ Chain  Capture          Fan-in of          Fan-in of
                         ``A_WEN``,         ``A_DIN``
                         ``A_REN``
 =====  ===============  =================  ===================
-0      128              0                  2
-1      0                0                  3
-2      0                0                  3
-3      0                0                  0
-4      32               12                 26
-5      256              68                 127
-6      128              49                 135
+0      128              0                  1
+1      0                0                  5
+2      0                0                  2
+3      0                1                  0
+4      32               11                 24
+5      256              71                 128
+6      128              46                 136
 7      0                0                  0
 all    544              129                296
 =====  ===============  =================  ===================
@@ -239,7 +239,7 @@ read register at its loaded value.
 The enables are forced low only while ``scan_en`` is high. In capture the
 macro pins follow the loaded state, so a pattern that loads a macro's
 ``table_write`` register (``table_write[0]`` to ``table_write[8]``, in
-chains 4, 5 and 6) with 1 writes the word on the write bus (``wr_addr``,
+chains 3 to 6) with 1 writes the word on the write bus (``wr_addr``,
 ``wr_data``) into that table at the capture edge, and a pattern that loads
 a lookup or a command read reads the macro and changes its outputs. The
 tables hold no defined contents after scan test. They are tested by the
@@ -247,8 +247,8 @@ memory test of section 8 and loaded by software after the last scan
 pattern.
 
 A fault whose every path ends at a macro input is not observable by ATPG
-with black-box macros. ``make scan-report`` counts 1,682 such cells in A0
-(1,686 in A1, 1,744 in the derivative): the write bus buffers at the top
+with black-box macros. ``make scan-report`` counts 1,684 such cells in A0
+(1,689 in A1, 1,843 in the derivative): the write bus buffers at the top
 level, the address select and enable gates in the nine wrappers, the child
 address logic of walks 0 to 5 and the next-hop select of walk 6. The memory
 test covers the command side of these, the write bus, the command leg of
@@ -563,23 +563,29 @@ views and sign-off results.
 10. Sign-off state
 ==================
 
-Both steppings and the compact derivative are signed off in the release
-run of release 1.3 (run-34, commit 8403836), and ``signoff run --release``
-passed for each of the three configurations. One project target of the
-derivative stands open in ``signoff/pending`` (section 10.2).
+Release 1.4 takes the core reset off ``LABEL_BASE``, and its three layouts
+were built again from the RTL in run-36. Both steppings gave SIGNOFF PASS
+in ``make signoff`` at commit f3b172c, with every project check passed.
+The compact derivative gave SIGNOFF PASS in ``make signoff-compact`` at
+commit 1877114, with every project check passed. One project target of the
+derivative stands open in ``signoff/pending`` (section 10.2). The three
+layouts were built in one clone brought forward commit by commit from
+0636f9c, each make rebuilding the stages whose inputs had changed. A
+rebuild from an empty ``build/`` at the release commits was not made, and
+``signoff run --release`` was not run for release 1.4.
 
 10.1 Closed
 -----------
 
-For all three layouts every check of the ``signoff`` command passed on
-run-34's final databases: function, coverage, mutants, equivalence, RTL
-checks, crossings, gate-level simulation, structure, placement, macro
-clearance with DRC and LVS clean, routing, antennas, slew, load and fanout,
-the power grid and IR drop, the designed clock tree, setup and hold in both
-modes at every corner, die area, and for A1 the frozen check against A0
+For A0 and A1 every check of the ``signoff`` command passed on run-36's
+final databases: function, coverage, mutants, equivalence, RTL checks,
+crossings, gate-level simulation, structure, placement, macro clearance
+with DRC and LVS clean, routing, antennas, slew, load and fanout, the power
+grid and IR drop, the designed clock tree, setup and hold in both modes at
+every corner, die area, and for A1 the frozen check against the new A0
 (ports, pins, pin order, outline, placement, base layers and clock tree
-kept) with its own targets. So did the release bars of ``signoff run
---release``.
+kept) with its own targets. So did every check for the derivative on its
+final database of run-36.
 
 The project's own checks passed on the same databases. On A0 and on the
 derivative these are the floorplan check (each against its own outline and
@@ -589,31 +595,31 @@ untouched net rerouted), ``a1-equiv`` (its own proof against the patched
 RTL), scan shift through all chains with the spare flop in its place, the
 hand-off views, and the XOR of every layer through Contact with A0, which
 is empty while its bad case with one moved cell fails as it must. The
-derivative's hand-off views and spare map are built by make, and its
-routed setup before the ECO (+0.195 ns) meets its target of -0.16 ns. The
 reset runs pass from ten random power-up states with the RTL assertions on,
 for A0's RTL and for A1's, which the derivative shares (``make
 random-start`` and ``make random-start-a1``, in CI). The memory test of
-section 8 passes on A0's and A1's RTL and fails on each of its three
-injected faults (run-35).
+section 8 passes on A0's RTL and fails on each of its three injected faults
+(run-35, before the change; it runs in CI).
 
-The setup margin of A1 is +0.037 ns at the slow corner, on a command engine
-path that change 2 loads (A0: +0.078 ns on the walk). The walk change
-(change 1) meets timing: the worst walk hop of A1 has +0.494 ns at the slow
-corner on the flow's extraction (run-27), beside A0's +0.465 ns.
+The setup margin of A1 is +0.295 ns at the slow corner and that of A0
++0.378 ns, both on the command engine's table flag into ``LABEL_BASE``,
+which change 2's index decode loads in A1. The walk change (change 1)
+meets timing: A0's ECO stage buffers weak drivers on every path within
+0.3 ns of failing, and in A1 the worst path into a walk level's next-hop
+register has +0.58 ns at the slow corner on sign-off's extraction (walk 6;
+walk 4, which missed by 0.062 ns before that rule, has +0.64 ns).
 
 10.2 Open
 ---------
 
 For the steppings nothing is open. For the compact derivative the
 global-route correlation target is open: the worst path of each group at
-global route lies within 0.10 ns of the routed database in four of nine
-groups (run-34; five in run-29 and run-30), after the three attempts that
-row ``correlation`` of ``signoff/pending`` lists. The derivative's clock
-tree misses three of its own targets, insertion delay (2.66 ns against
-2.5 ns), port registers (181 ps from their mean against 150 ps) and gated
-spread (0.553 ns against 0.40 ns), which are listed in the Deming-LPM
-Specification, section 13.6.
+global route lies within 0.10 ns of the routed database in six of nine
+groups in run-36 (four in run-34), after the three attempts that row
+``correlation`` of ``signoff/pending`` lists. The derivative's clock tree
+misses its gated-spread target (0.617 ns against 0.40 ns) and meets its
+insertion delay and port-register targets in run-36 (Deming-LPM
+Specification, section 13.6).
 
 11. Compact derivative
 ======================
@@ -642,58 +648,49 @@ placed logic, so a port's position along its edge differs between the
 layouts. The chip takes the positions from each layout's LEF. The IR-drop
 feed points of the derivative are in
 ``signoff/deming_lpm_compact_power.toml``, at the same 150 um pitch. The
-derivative's ``core_clk`` tree is later than A0's: on the views of run-34
-(commit 8403836, ``build/compact/views/base/clock_insertion.txt``) its
-register mean is 2.667 ns slow, 1.681 ns typical and 1.134 ns fast, and the
+derivative's ``core_clk`` tree is later than A0's: on the views of run-36
+(commit 1877114, ``build/compact/views/base/clock_insertion.txt``) its
+register mean is 2.466 ns slow, 1.568 ns typical and 1.063 ns fast, and the
 chip's tree must balance that insertion delay for this layout. Its
 sign-off state is given in the README with the run that made it.
 
 12. Known limitations
 =====================
 
-The limitations below hold for the released layouts of run-34 and are
+The limitations below hold for the released layouts of run-36 and are
 kept in view. None of them fails a target of the specification unless it
 says so.
 
-- A1's setup margin is +0.037 ns, on the command engine's table flag into
-  ``bubble_count``, which had +0.082 ns in A0 (a probe on A0 with sign-off's
-  parasitics, run-25), because change 2's decode gate loads the flag 40 um
-  from its flop. A0's own margin is +0.078 ns at the walk hop into node 2's
-  address.
-- Change 2's inverted core reset is driven from a spare group with a
-  tie-high cell 330 um from its hold gate. The antenna repair puts a spare
-  and4 with its inputs joined beside the gate, so that the long wire ends
-  on four gate inputs. ``eco/count_a1_gates.sh`` counts the logic and
-  leaves this repeater out (18 gates and the flop for change 2).
+- Change 2's reset inverter takes the core reset from the reset tree in
+  channel 1, through three spare repeaters about 1.9 mm round rows B and
+  C, because the tap cost (three times a tap's wire) prefers that branch to
+  those near the hold gate. The middle repeater's spare stands 121.8 um
+  from its point on the path, beyond the 100 um reach of a logic gate and
+  within the 150 um that a repeater is allowed.
 - Control mutant 105 survives in both steppings and is argued equivalent
   in the testbench's README. A1's bench holds twelve runs, the sign-off
   cap, and leaves out four A0 runs whose logic A1 shares unchanged. The
   sign-off runs start from zeros, and random starts are run outside
   sign-off, on A0's and A1's RTL.
-- The sign-off RTL check rests 10 of 15,668 compare points on random
-  simulation. Density rules are not checked, since fill is the chip's. The
-  project's A1 proof leaves registers that it cannot match by name free
-  (307 outputs of the patched synthesis, 89 of the layout), where the
-  sign-off equivalence check is complete.
+- The sign-off RTL check rests 10 of 2,426 macro inputs on random
+  simulation (64 runs of 20,000 cycles). Density rules are not checked,
+  since fill is the chip's. The project's A1 proof leaves registers that it
+  cannot match by name free (307 outputs of the patched synthesis, 89 of
+  the layout), where the sign-off equivalence check is complete.
 - The tree's own targets for port registers (150 ps from their mean) and
-  gated spread (0.40 ns) are missed at the slow corner, with 192 ps and
-  0.410 ns in A0 and 181 ps and 0.553 ns in the derivative. The port
-  registers stay within the sign-off limit of 300 ps.
+  gated spread (0.40 ns) are missed at the slow corner, with 179 ps and
+  0.533 ns in A0 and 131 ps and 0.617 ns in the derivative. The port registers stay
+  within the sign-off limit of 300 ps.
 - A1's changes use spares under other wires only as a last choice, because
   the router's own count does not report a short against A0's fixed wires
-  (run-24). Change 1 takes one such spare (walk 6's complement nor2b),
-  which sign-off's routing check and DRC find clean.
-- In the compact derivative the timing-driven placer put 144 of the issue
-  unit's 441 cells into channel 2 beside the command core (A0: none), so
-  its credit path crosses the lanes twice. The repair margin of 0.25 ns
-  covers it (+0.195 ns routed before the ECO in run-34), and no placement
-  rule holds the issue unit in channel 1.
-- The derivative's leaf rules (split above 1,000 um or 0.20 ns on the
-  placement estimate) are set from run-29 and run-30, and one leaf still
-  breaks the slew limit on the routed layout before the ECO (200 ps at
-  typical on one register of the level-0 read word). The ECO stage's rule
-  on the extraction gives that register a leaf buffer of its own (96 ps
-  after it, run-34).
+  (run-24). In run-36 no change took one.
+- The tree rules of both layouts are set from single runs (run-29,
+  run-30 and run-36). The tree builder can still leave a leaf with two
+  far runs of registers under the span bound, or one buffer on 16
+  registers, which the ECO stages split on the routed extraction. The
+  derivative's stage repairs hold on its new leaf nets before they are
+  extracted, with 50 ps more hold uncertainty on their registers, a margin
+  set from one miss of 31 ps (run-36).
 - The memory test of section 8 does not reach the lookup address paths,
   and stuck-at ATPG with black-box macros cannot observe them (section
   7.2). No ATPG tool is installed, so no fault coverage is given.
@@ -703,6 +700,12 @@ says so.
   same edge, where the language rules give the old value, so the bench's
   APB timing follows Verilator's ordering (run-35). The bench passes under
   Verilator, the simulator of sign-off, and is not run under another.
+- In the testbench's core_reset run, the loop that resets the core in
+  mid-traffic finds the key source empty at each of its three resets, so
+  no key is offered in the first cycle after those releases. The
+  labeled-key test at the start of the same run resets the core six times
+  with a key offered in every cycle, and checks the key taken at the first
+  edge after each release.
 - ``KEY_QUEUE_DEPTH`` is 16, the largest allowed. Nothing was added to
   reach the plan's size.
 

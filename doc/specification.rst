@@ -1192,22 +1192,24 @@ were added for the derivative, and neither acts on the frozen layout:
   reached 297 ps (run-30). The frozen layout's longest leaf spans 865 um
   and slews 0.182 ns on its estimate.
 
-The tree's figures on the final layout of the release run, run-34 (``make
-compact-report-clock``) are listed below against the targets of section
-8.2, with A0's from run-27.
+The tree's figures on the final layouts of run-36 (``make report-clock``
+and ``make compact-report-clock``) are listed below against the targets of
+section 8.2.
 
 ===========================================  ==========  ==========  ==========
 Quantity at the slow corner                  Target      A0          Derivative
 ===========================================  ==========  ==========  ==========
-mean ``core_clk`` insertion delay            2.5 ns      2.44 ns     2.66 ns
-port registers from their mean               150 ps      192 ps      181 ps
-spread of the ungated registers              0.35 ns     0.277 ns    0.273 ns
-spread of the gated registers                0.40 ns     0.410 ns    0.553 ns
-clock pin slew, typical corner               150 ps      130 ps      96 ps
+mean ``core_clk`` insertion delay            2.5 ns      2.30 ns     2.47 ns
+port registers from their mean               150 ps      179 ps      131 ps
+spread of the ungated registers              0.35 ns     0.277 ns    0.172 ns
+spread of the gated registers                0.40 ns     0.533 ns    0.617 ns
+clock pin slew, typical corner               150 ps      113 ps      93 ps
 ===========================================  ==========  ==========  ==========
 
-The derivative misses the insertion delay, the port-register and the gated
-spread targets, within the sign-off limit of 300 ps at the port registers.
+The derivative misses the gated spread target, and A0 the port-register
+and gated spread targets, within the sign-off limit of 300 ps at the port
+registers. In run-34 the derivative also missed the insertion delay
+(2.66 ns) and the port registers (181 ps).
 With the fitted estimates the tree's wires time slower than on the
 platform's, so the tree is balanced to a later branch (2.80 ns on global
 routes, A0 2.23 ns), and walk 2 and walk 3's gated nets, split across the
@@ -1220,16 +1222,25 @@ the level-0 read word ran round ``u_level0`` to one register and reached
 200 ps at typical. The ECO stage therefore moves every register whose clock
 pin slews more than 0.15 ns at the slow corner on the extraction to a leaf
 buffer of its own on its leaf's input net
-(``flow/deming_lpm_compact/eco_clock.tcl``). In run-33 and in the release run
-(run-34) that moved the one register, and the worst clock pin then slews
-96 ps at typical.
+(``flow/deming_lpm_compact/eco_clock.tcl``). In run-33 and run-34 that
+moved the one register, and in run-36 five registers of walk 1's
+``a_dest`` leaf. The same stage splits a leaf that drives more than eight
+registers, as the tree builder left five side-pipe leaves of 16 in run-36,
+handing the farther half to a buffer on the leaf's input net. The new leaf
+nets are not yet extracted when hold is repaired, so their registers are
+repaired against more hold uncertainty in that session: 0.45 ns on a moved
+register, whose new buffer draws its leaf's input wire out to it, and
+0.10 ns on a split leaf. In run-36 the worst clock pin then slews 93 ps at
+typical.
 
 13.7 Closure
 ------------
 
-The derivative closes on the flow's own repair: in the release run
-(run-34) the routed database started the ECO stage at +0.195 ns of setup,
-and the ECO inserted one hold buffer, gave one register a leaf buffer of
-its own for its clock slew and routed 15 nets again. The figures of the sign-off run and the open items are
-in the README, with the runs that made them (``runs/run-28.rst`` to
-``runs/run-34.rst``).
+The derivative closes on the flow's own repair. In run-36 the routed
+database started the ECO stage at +0.007 ns of setup, with the issue unit
+held in channel 1 (section 13.3; -1.062 ns without that rule), and the ECO
+stage moved five registers to leaves of their own, split five leaves,
+buffered seven weak drivers, inserted five hold buffers and routed 429 nets
+again. The figures of the sign-off run and the open items are in the
+README, with the runs that made them (``runs/run-28.rst`` to
+``runs/run-36.rst``).

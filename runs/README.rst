@@ -49,6 +49,7 @@ run-32    b6f50f9     compact, sign-off [19]   +0.195    0.000     +0.047   0   
 run-33    6f70250     compact, ECO [21]        +0.195    0.000     +0.047   0           0        591,823
 run-34    8403836     release run [22]         +0.078    0.000     +0.025   0           0        577,182
 run-35    79b5524     memory test (RTL) [23]   --        --        --       --          --       --
+run-36    f3b172c     release run [24]         +0.378    0.000     +0.021   0           0        578,710
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -171,6 +172,8 @@ Records:
   compact derivative signed off; recorded in ``signoff.csv``.
 * ``run-35.rst``: the memory test over APB on A0's RTL, with its three
   injected faults, and the scan report on run-34's final layouts.
+* ``run-36.rst``: ``LABEL_BASE`` without reset; all three layouts built
+  again, with the fixes that the new netlists needed; release 1.4.
 * ``releases.rst``: every release with its commit and release run.
 
 [18] The compact derivative on the platform's estimates, on the working tree
@@ -195,3 +198,10 @@ of cells; all three configurations passed sign-off (``run-34.rst``).
 [23] The memory test on A0's RTL and the scan report on run-34's final
 databases, and the memory test on A1's RTL at commit 60bdc10; no flow stage
 was run (``run-35.rst``).
+
+[24] All three layouts built again from a clean clone of 0636f9c,
+brought forward commit by commit (``run-36.rst``). Figures of A0 from
+``make signoff`` at f3b172c; A1 gave setup +0.295 ns and hold +0.022 ns.
+The derivative passed at 1877114 with setup +0.083 ns, hold
++0.042 ns and 0 DRC markers; all three rows of ``signoff.csv`` are
+run-36's.

@@ -6,11 +6,70 @@
 Deming-LPM Releases
 ======================
 
-Each release is one commit, built by its release run from a clean clone of
-that commit with no ``build/``. The releases are listed newest first. The
+Each release is one commit. Up to release 1.3 each was built by its
+release run from a clean clone of that commit with no ``build/``, and
+release 1.4 in one clone brought forward commit by commit (section 1). The
+releases are listed newest first. The
 run records beside this file give each release run in full.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit 1877114. It takes the core reset off ``LABEL_BASE``
+(commit 0636f9c), so that labeled keys accepted as soon as ``key_ready``
+rises after a core reset use the base that software set. In release 1.3
+and earlier a core reset cleared ``LABEL_BASE`` to 0, and software had to
+write it again before labeled traffic resumed. Every layout was built
+again from the RTL in run-36.
+
+Run-36 built a clean clone of 0636f9c with no ``build/`` and brought it
+forward commit by commit, each make rebuilding the stages whose inputs had
+changed. ``make signoff SIGNOFF_FLAGS=--record`` at commit f3b172c ended:
+
+.. code-block:: text
+
+   make signoff: the project's own checks passed
+   make signoff: SIGNOFF PASS deming_lpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS deming_lpm-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff: SIGNOFF FAIL deming_lpm_compact (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The derivative's two failures (a fanout of 16 on five side-pipe clock
+leaves, hold -0.031 ns at the fast corner) were fixed in its ECO clock rule,
+and ``make signoff-compact SIGNOFF_FLAGS=--record`` in the same clone
+ended:
+
+.. code-block:: text
+
+   make signoff-compact: the project's own checks passed
+   make signoff-compact: SIGNOFF PASS deming_lpm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.4 is signed off for all three layouts, with one project target
+of the derivative open in ``signoff/pending`` (the correlation of the
+global route with the routed database, met in six of nine path groups).
+
+A rebuild of all three layouts from an empty ``build/`` at the release
+commit was not made, and ``signoff run --release`` was not run for
+release 1.4. The commits of the release are listed below.
+
+==========  ================================================================
+Commits     Change
+==========  ================================================================
+0636f9c     ``LABEL_BASE`` without reset
+4c8c394     documents: the new behaviour and thirteen statements made exact
+dc7a0cc     testbench: labeled keys through six minimum core resets
+a571d35     flow calls at ``-j1``, so fill never reads an unwritten route
+7cc4a84     A0's ECO clock rule splits leaves over 0.15 ns on extraction
+22f66c0     A1 frozen exceptions with the new A0's names
+728554e     the derivative holds the issue unit and key queue in channel 1
+89054f8 to  A0's ECO buffers weak drivers within 0.3 ns of failing; A1's
+f3b172c     change 2 reaches the reset tree through three repeaters
+33ac007     comment only (A1's ECO script)
+e14291b,    the derivative's ECO splits leaves over the fanout limit and
+1877114     repairs hold on new leaves against more uncertainty
+923008e on  documents, records, pictures and spare maps of run-36
+==========  ================================================================
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 8403836. Its release run (run-34) is ``make signoff
@@ -68,7 +127,7 @@ fc452c4,    the Integration Notes' scan and memory test sections, run-35's
 fcb3bf7 on  the record of that run and document wording
 ==========  ================================================================
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit b1f5e0a. Its release run (run-27) is ``make signoff
@@ -91,7 +150,7 @@ antenna repeater of change 2, change 3 (``ID`` reads 0x4C50_4D11 in A1),
 the A1 tests that kill mutants 1 and 19, and the random-start reset runs
 with their assertion fix, which leaves A0's synthesized netlist unchanged.
 
-3. Earlier releases
+4. Earlier releases
 ===================
 
 Release 1.1 was commit 4dd0a8a (run-25): A0 signed off, A1 open on one
