@@ -563,16 +563,14 @@ views and sign-off results.
 10. Sign-off state
 ==================
 
-Release 1.4 takes the core reset off ``LABEL_BASE``, and its three layouts
-were built again from the RTL in run-36. Both steppings gave SIGNOFF PASS
-in ``make signoff`` at commit f3b172c, with every project check passed.
-The compact derivative gave SIGNOFF PASS in ``make signoff-compact`` at
-commit 1877114, with every project check passed. One project target of the
-derivative stands open in ``signoff/pending`` (section 10.2). The three
-layouts were built in one clone brought forward commit by commit from
-0636f9c, each make rebuilding the stages whose inputs had changed. A
-rebuild from an empty ``build/`` at the release commits was not made, and
-``signoff run --release`` was not run for release 1.4.
+Release 1.4 is not signed off, because no single ``make signoff`` from a
+clean checkout has given SIGNOFF PASS for all three layouts. Its three
+layouts were built again from the RTL in run-36, in one clone brought
+forward commit by commit from 0636f9c. Both steppings gave SIGNOFF PASS in
+``make signoff`` at commit f3b172c, and the compact derivative gave
+SIGNOFF PASS in ``make signoff-compact`` at commit 1877114, each with every
+project check passed. One project target of the derivative stands open in
+``signoff/pending`` (section 10.2).
 
 10.1 Closed
 -----------

@@ -43,13 +43,12 @@ ended:
    make signoff-compact: the project's own checks passed
    make signoff-compact: SIGNOFF PASS deming_lpm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Release 1.4 is signed off for all three layouts, with one project target
-of the derivative open in ``signoff/pending`` (the correlation of the
-global route with the routed database, met in six of nine path groups).
-
-A rebuild of all three layouts from an empty ``build/`` at the release
-commit was not made, and ``signoff run --release`` was not run for
-release 1.4. The commits of the release are listed below.
+Release 1.4 is not signed off. No single ``make signoff`` from a clean
+checkout of the release commit has given SIGNOFF PASS for all three
+layouts, and ``signoff run --release`` was not run for it. One project
+target of the derivative is open in ``signoff/pending`` (the correlation
+of the global route with the routed database, met in six of nine path
+groups). The commits of the release are listed below.
 
 ==========  ================================================================
 Commits     Change
