@@ -563,19 +563,19 @@ views and sign-off results.
 10. Sign-off state
 ==================
 
-Release 1.4 is not signed off, because no single ``make signoff`` from a
-clean checkout has given SIGNOFF PASS for all three layouts. Its three
-layouts were built again from the RTL in run-36, in one clone brought
-forward commit by commit from 0636f9c. Both steppings gave SIGNOFF PASS in
-``make signoff`` at commit f3b172c, and the compact derivative gave
-SIGNOFF PASS in ``make signoff-compact`` at commit 1877114, each with every
-project check passed. One project target of the derivative stands open in
-``signoff/pending`` (section 10.2).
+Release 1.4 is signed off. Its release run, ``make signoff`` from a clean
+checkout of commit 0756471 with no ``build/`` (run-37), built all three
+layouts from the RTL to GDS with their ECOs, gave SIGNOFF PASS for
+``deming_lpm``, ``deming_lpm-a1`` and ``deming_lpm_compact``, and passed
+every project check. ``signoff run --release`` then passed for all three
+on the same build. The final databases equal those of run-36, in which
+the layouts were first built and closed. One project target of the
+derivative stands open in ``signoff/pending`` (section 10.2).
 
 10.1 Closed
 -----------
 
-For A0 and A1 every check of the ``signoff`` command passed on run-36's
+For A0 and A1 every check of the ``signoff`` command passed on run-37's
 final databases: function, coverage, mutants, equivalence, RTL checks,
 crossings, gate-level simulation, structure, placement, macro clearance
 with DRC and LVS clean, routing, antennas, slew, load and fanout, the power
@@ -583,7 +583,7 @@ grid and IR drop, the designed clock tree, setup and hold in both modes at
 every corner, die area, and for A1 the frozen check against the new A0
 (ports, pins, pin order, outline, placement, base layers and clock tree
 kept) with its own targets. So did every check for the derivative on its
-final database of run-36.
+final database of run-37.
 
 The project's own checks passed on the same databases. On A0 and on the
 derivative these are the floorplan check (each against its own outline and
@@ -613,10 +613,10 @@ walk 4, which missed by 0.062 ns before that rule, has +0.64 ns).
 For the steppings nothing is open. For the compact derivative the
 global-route correlation target is open: the worst path of each group at
 global route lies within 0.10 ns of the routed database in six of nine
-groups in run-36 (four in run-34), after the three attempts that row
+groups in run-36 and run-37 (four in run-34), after the three attempts that row
 ``correlation`` of ``signoff/pending`` lists. The derivative's clock tree
 misses its gated-spread target (0.617 ns against 0.40 ns) and meets its
-insertion delay and port-register targets in run-36 (Deming-LPM
+insertion delay and port-register targets in run-36 and run-37 (Deming-LPM
 Specification, section 13.6).
 
 11. Compact derivative

@@ -50,6 +50,7 @@ run-33    6f70250     compact, ECO [21]        +0.195    0.000     +0.047   0   
 run-34    8403836     release run [22]         +0.078    0.000     +0.025   0           0        577,182
 run-35    79b5524     memory test (RTL) [23]   --        --        --       --          --       --
 run-36    f3b172c     release run [24]         +0.378    0.000     +0.021   0           0        578,710
+run-37    0756471     release run [25]         +0.378    0.000     +0.021   0           0        578,710
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -174,6 +175,8 @@ Records:
   injected faults, and the scan report on run-34's final layouts.
 * ``run-36.rst``: ``LABEL_BASE`` without reset; all three layouts built
   again, with the fixes that the new netlists needed; release 1.4.
+* ``run-37.rst``: the release run of release 1.4 from a clean checkout;
+  all three layouts signed off, equal to run-36's.
 * ``releases.rst``: every release with its commit and release run.
 
 [18] The compact derivative on the platform's estimates, on the working tree
@@ -205,3 +208,8 @@ brought forward commit by commit (``run-36.rst``). Figures of A0 from
 The derivative passed at 1877114 with setup +0.083 ns, hold
 +0.042 ns and 0 DRC markers; all three rows of ``signoff.csv`` are
 run-36's.
+
+[25] All three layouts from an empty ``build/`` at commit 0756471, in
+one ``make signoff`` (``run-37.rst``). Figures of A0; every final DEF and
+every row of ``signoff.csv`` equal run-36's, and all three configurations
+passed sign-off.

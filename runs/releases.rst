@@ -6,49 +6,42 @@
 Deming-LPM Releases
 ======================
 
-Each release is one commit. Up to release 1.3 each was built by its
-release run from a clean clone of that commit with no ``build/``, and
-release 1.4 in one clone brought forward commit by commit (section 1). The
-releases are listed newest first. The
+Each release is one commit, built by its release run from a clean clone of
+that commit with no ``build/``. The releases are listed newest first. The
 run records beside this file give each release run in full.
 
 1. Release 1.4
 ==============
 
-Release 1.4 is commit 1877114. It takes the core reset off ``LABEL_BASE``
+Release 1.4 is commit 0756471. It takes the core reset off ``LABEL_BASE``
 (commit 0636f9c), so that labeled keys accepted as soon as ``key_ready``
 rises after a core reset use the base that software set. In release 1.3
 and earlier a core reset cleared ``LABEL_BASE`` to 0, and software had to
 write it again before labeled traffic resumed. Every layout was built
-again from the RTL in run-36.
+again from the RTL and closed in run-36. The design is that of commit
+1877114, and the two commits after it add run-36's records and the new
+figure of the pending correlation row.
 
-Run-36 built a clean clone of 0636f9c with no ``build/`` and brought it
-forward commit by commit, each make rebuilding the stages whose inputs had
-changed. ``make signoff SIGNOFF_FLAGS=--record`` at commit f3b172c ended:
-
-.. code-block:: text
-
-   make signoff: the project's own checks passed
-   make signoff: SIGNOFF PASS deming_lpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   make signoff: SIGNOFF PASS deming_lpm-a1: 30 passed; not applicable: rebuilt, levels, faults, record
-   make signoff: SIGNOFF FAIL deming_lpm_compact (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
-
-The derivative's two failures (a fanout of 16 on five side-pipe clock
-leaves, hold -0.031 ns at the fast corner) were fixed in its ECO clock rule,
-and ``make signoff-compact SIGNOFF_FLAGS=--record`` in the same clone
+Its release run (run-37) is ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of 0756471 with no ``build/``, at eight threads a flow. It
+built all three layouts to GDS, every ECO included, in 92 minutes, and
 ended:
 
 .. code-block:: text
 
    make signoff-compact: the project's own checks passed
    make signoff-compact: SIGNOFF PASS deming_lpm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: the project's own checks passed
+   make signoff: SIGNOFF PASS deming_lpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS deming_lpm-a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.4 is not signed off. No single ``make signoff`` from a clean
-checkout of the release commit has given SIGNOFF PASS for all three
-layouts, and ``signoff run --release`` was not run for it. One project
-target of the derivative is open in ``signoff/pending`` (the correlation
-of the global route with the routed database, met in six of nine path
-groups). The commits of the release are listed below.
+``signoff run --release`` on the same build then passed for all three:
+``deming_lpm: 30 passed``, ``deming_lpm-a1: 31 passed`` and
+``deming_lpm_compact: 30 passed``. The final DEF files equal run-36's,
+and ``runs/signoff.csv`` is unchanged. Release 1.4 is signed off, with one
+project target of the derivative open in ``signoff/pending`` (the
+correlation of the global route with the routed database, met in six of
+nine path groups). The commits of the release are listed below.
 
 ==========  ================================================================
 Commits     Change
@@ -65,7 +58,8 @@ f3b172c     change 2 reaches the reset tree through three repeaters
 33ac007     comment only (A1's ECO script)
 e14291b,    the derivative's ECO splits leaves over the fanout limit and
 1877114     repairs hold on new leaves against more uncertainty
-923008e on  documents, records, pictures and spare maps of run-36
+923008e,    documents, records, pictures and spare maps of run-36
+0756471
 ==========  ================================================================
 
 2. Release 1.3
