@@ -9,8 +9,8 @@ Run 37: Release Run, Steppings and Compact Derivative
 Commit 0756471 was cloned afresh and built with no ``build/`` folder, at
 eight threads a flow. Its RTL, constraints, flow, ECO scripts, patch and
 sign-off configurations are those of release 1.4's commit 1877114. The
-later commits change documents and run records only (``git diff --stat
-1877114 0756471``). The lock check read the locked limits through a link
+later commits change documents, run records and the figure of the pending
+correlation row (``git diff --stat 1877114 0756471``). The lock check read the locked limits through a link
 beside the clone.
 
 .. code-block:: sh
@@ -35,9 +35,8 @@ exit status 0:
 =========================
 
 Run-36 built the same layouts in one clone brought forward commit by
-commit. The clean build gave the same final databases, so no stage depends
-on the order in which the stages were rebuilt or on an input that the
-stamps do not name. The final DEF files are equal by md5, as listed below.
+commit. The clean build gave the same final databases, so the order in
+which run-36 rebuilt the stages did not change its result. The final DEF files are equal by md5, as listed below.
 The GDS files differ by md5 because a GDS header holds the time it was
 written, and KLayout's ``strmcmp`` found no difference in their content.
 
@@ -51,8 +50,8 @@ derivative    00df9b821441b4c316ad02212c8e6c37  equal (``strmcmp``)
 
 The derivative's path reports by stage are equal too, so its correlation
 of global route with the routed database is run-36's (six of nine
-groups). The ``--record`` runs wrote every row of ``runs/signoff.csv`` with the
-figures already committed, so the file is unchanged. The figures of
+groups). The ``--record`` runs wrote every row of ``runs/signoff.csv``
+with the figures already committed, so the file is unchanged. The figures of
 run-36 therefore stand for release 1.4: A0 setup +0.378 ns and hold
 +0.021 ns, A1 +0.295 ns and +0.022 ns, the derivative +0.083 ns and
 +0.042 ns.
