@@ -134,6 +134,8 @@ bit on every write. Reserved bits are stored and read back as written and do
 not affect lookups.
 
 The label table (512 words of 64 bits) is indexed by ``label - LABEL_BASE``.
+The difference is taken without wrap-around, so a label below ``LABEL_BASE``
+is outside the table, and so is a label at ``LABEL_BASE`` plus 512 or above.
 
 =========  ===============  ===============================================
 Bits       Field            Meaning

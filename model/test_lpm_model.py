@@ -155,10 +155,14 @@ def test_labels():
     # a parser key with popped set is a second pass
     assert result_of(tables, m.make_key(tag=0x77, dest=ANCHOR, popped=True)) == tag | 0x21 << 48 | 3 << 4
 
-    # a wrapped base still checks the range on the 20-bit label
+    # A wrapped base still checks the range on the 20-bit label. The words
+    # that a label below the base would index in 20 bits hold a live swap.
     tables = m.build_tables([], [m.LabelEntry(0xFFFFF, m.ACTION_POP, 0, swap_none)], 0xFFF00)
+    for index in range(256, 512):
+        tables.write(m.LABEL_TABLE, index, m.label_data(m.ACTION_SWAP, 0x54321, 1))
     assert m.result_fields(result_of(tables, label_key(0xFFFFF), 0xFFF00))["port"] == 0x32
-    assert result_of(tables, label_key(0x000FF), 0xFFF00) == tag | m.LABEL_MISS
+    for label in (0x00000, 0x00001, 0x000FF):
+        assert result_of(tables, label_key(label), 0xFFF00) == tag | m.LABEL_MISS, hex(label)
 
 
 # ----------------------------------------------------------------------------
