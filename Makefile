@@ -31,8 +31,8 @@ SETUP          = $(sort $(BASE_DIR)/config.mk $(BLOCK_DIR)/config.mk) $(wildcard
 FLOORPLAN_TCL  = $(call block_files,outline.tcl tracks.tcl fastroute.tcl scan.tcl macros.tcl rows.tcl pdn.tcl pin_escape.tcl spares.tcl)
 PLACE_TCL      = $(call block_files,scan_chains.tcl pins.tcl supplies.tcl write_bus.tcl) scripts/clock_root.tcl \
                  $(wildcard $(BLOCK_DIR)/issue_place.tcl)
-CTS_TCL        = $(call block_files,cts.mk clock_pins.tcl clock_trunk.tcl post_cts.tcl)
-GRT_TCL        = $(call block_files,route.mk fastroute.tcl flop_sizes.tcl)
+CTS_TCL        = $(call block_files,cts.mk clock_pins.tcl clock_trunk.tcl blockages.tcl post_cts.tcl)
+GRT_TCL        = $(call block_files,route.mk fastroute.tcl pre_global_route.tcl sram_diodes.tcl blockages.tcl)
 ROUTE_TCL      = $(call block_files,route.mk)
 FINISH_TCL     = $(call block_files,route.mk)
 VIEWS          = $(WORK)/views
@@ -59,7 +59,7 @@ STAMP_INPUTS_place     = $(STAMPS)/floorplan.md5 $(PLACE_TCL)
 STAMP_INPUTS_cts       = $(STAMPS)/place.md5 $(CTS_TCL)
 STAMP_INPUTS_grt       = $(STAMPS)/cts.md5 $(GRT_TCL)
 STAMP_INPUTS_route     = $(STAMPS)/grt.md5 $(ROUTE_TCL)
-STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(call block_files,eco_extract.tcl eco.tcl) $(wildcard $(BLOCK_DIR)/eco_clock.tcl)
+STAMP_INPUTS_eco       = $(STAMPS)/route.md5 $(call block_files,eco_extract.tcl eco.tcl sram_diodes.tcl blockages.tcl) $(wildcard $(BLOCK_DIR)/eco_clock.tcl)
 STAMP_INPUTS_gds       = $(STAMPS)/eco.md5 $(FINISH_TCL)
 
 $(STAMPS)/floorplan.md5: $(STAMPS)/synth.md5
@@ -272,6 +272,8 @@ FINAL_DB           = $(RESULTS)/6_final.odb
 SIGNOFF_LOG        = build/signoff/deming_lpm.log
 SIGNOFF_A1_LOG     = build/signoff/deming_lpm-a1.log
 SIGNOFF_COMPACT_LOG = build/signoff/deming_lpm_compact.log
+ANTENNA_LOG        = build/signoff/antenna_gds.log
+ANTENNA_A1_LOG     = build/signoff/antenna_gds_a1.log
 # Cores of a sign-off run, beside a build's NUM_CORES. SIGNOFF_FLAGS may add
 # --record to every configuration's run.
 SIGNOFF_CORES ?= 6
@@ -290,12 +292,13 @@ signoff:
 check-floorplan-final: gds
 	CHECK_DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 
-# A0's sign-off runs in the background while stepping A1 is built from A0's
-# routed database and checked. The project's own checks run on the final
-# databases.
+# A0's sign-off and GDS antenna check run in the background while stepping
+# A1 is built from A0's routed database and checked. The project's own checks
+# run on the final databases.
 signoff-steppings: views
 	@mkdir -p build/signoff; failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).rc; } & \
+	{ $(MAKE) --no-print-directory antenna-gds > $(ANTENNA_LOG) 2>&1; echo $$? > $(ANTENNA_LOG).rc; } & \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
@@ -303,11 +306,14 @@ signoff-steppings: views
 	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_FLAGS) $(SIGNOFF_A1_FLAGS)" > $(SIGNOFF_A1_LOG) 2>&1 \
 	  || failed="$$failed signoff-a1"; \
 	cat $(SIGNOFF_A1_LOG); \
+	{ $(MAKE) --no-print-directory antenna-gds-a1 > $(ANTENNA_A1_LOG) 2>&1; echo $$? > $(ANTENNA_A1_LOG).rc; } & \
 	for check in a1-check a1-equiv scan-shift-a1 views-a1 xor-a1 xor-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	wait; cat $(SIGNOFF_LOG); \
+	wait; cat $(SIGNOFF_LOG) $(ANTENNA_LOG) $(ANTENNA_A1_LOG); \
 	[ "$$(cat $(SIGNOFF_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
+	[ "$$(cat $(ANTENNA_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed antenna-gds"; \
+	[ "$$(cat $(ANTENNA_A1_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed antenna-gds-a1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: the project's own checks passed"; fi; \
 	for log in $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG); do \
 	  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -1); \

@@ -206,6 +206,19 @@ other BIST pins   tied low
 ``A_DOUT``        read register within 30 um
 ================  ===========================================================
 
+The macro abstract holds none of the metal and gates inside the macro, so
+the router's antenna check cannot see the ratio at a macro pin. Before
+global route, every macro input on a logic net (``A_CLK``, ``A_MEN``,
+``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN``, 660 pins) takes an
+``sg13g2_antennanp`` in the free site nearest its pin, in the first rows
+beyond the pin edge, and every gate that an ``A_DOUT`` drives (544 read
+registers) takes one beside it. The tied pins have their tie cells beside
+them and take none. Each diode names its pin, and the ECO stage and the A1
+change move a diode onto its pin's net wherever repair or the change has
+put a cell between them. ``make antenna-gds`` runs the kit's antenna deck
+on the final GDS, macro contents included, with a diode counted only from
+the layer that joins it to the gate.
+
 Every register that can reach a macro pin or a clock-gate enable is reset
 synchronously from the core reset, or has no reset. An asynchronous reset can
 then never move a macro pin between clock edges, so a write either completes

@@ -242,7 +242,8 @@ if {[array size lx] == 9} {
 # ----------------------------------------------------------------------------
 # Pin-edge keep-outs
 # ----------------------------------------------------------------------------
-# Only spare groups may stand in the keep-out of a pin edge.
+# Only spare groups and the diodes of the SRAM pins may stand in the keep-out
+# of a pin edge.
 foreach role [array names macro] {
     set box [$macro($role) getBBox]
     if {[pin_side $macro($role)] eq "N"} {
@@ -256,6 +257,7 @@ set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match spare_* [$inst getName]] || [$master isFiller]} continue
+    if {[string match sram_diode_* [$inst getName]] && [$master getName] eq "sg13g2_antennanp"} continue
     set box [$inst getBBox]
     foreach role [array names zones] {
         lassign $zones($role) x1 y1 x2 y2

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and reset X checks on the netlists
+# checks.mk : scan shift, reset X and GDS antenna checks
 # ============================================================================
 
 CHECKS        := $(CURDIR)/build/checks
@@ -8,7 +8,7 @@ SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 SCAN_CUT      ?= 3
 SCAN_WORK     ?= $(CHECKS)/scan_shift
 
-.PHONY: scan-shift scan-shift-bad scan-report xprop xprop-bad
+.PHONY: scan-shift scan-shift-bad scan-report xprop xprop-bad antenna-gds antenna-gds-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -67,3 +67,27 @@ xprop-bad: $(RESULTS)/1_synth.odb
 	  grep -qF "$$line" $(CHECKS)/xprop_bad/xprop.log || { echo "xprop-bad: FAIL, missing '$$line'"; exit 1; }; \
 	done < tests/cases/xprop_bad/expected.txt
 	@echo "xprop-bad: PASS, the check failed on the netlist without the queue's reset"
+
+# ----------------------------------------------------------------------------
+# Antennas in the GDS
+# ----------------------------------------------------------------------------
+# The kit's antenna deck over the whole GDS, SRAM contents included, with a
+# diode counted only from the layer that joins it to the gate.
+ANTENNA_GDS     ?= $(RESULTS)/6_final.gds
+ANTENNA_WORK    ?= $(CHECKS)/antenna_gds
+ANTENNA_THREADS ?= 4
+
+antenna-gds: $(ANTENNA_GDS)
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --work $(ANTENNA_WORK) --threads $(ANTENNA_THREADS)
+
+# The final GDS without its diodes must fail.
+antenna-gds-bad: $(ANTENNA_GDS)
+	mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_bad/remove_diodes.py $(ANTENNA_GDS) $(CHECKS)/antenna_bad/no_diodes.gds
+	if python3 scripts/antenna_gds.py --gds $(CHECKS)/antenna_bad/no_diodes.gds --work $(CHECKS)/antenna_bad \
+	    --threads $(ANTENNA_THREADS) > $(CHECKS)/antenna_bad/antenna_gds.log; then \
+	  cat $(CHECKS)/antenna_bad/antenna_gds.log; echo "antenna-gds-bad: FAIL, the GDS without diodes passed"; exit 1; fi
+	cat $(CHECKS)/antenna_bad/antenna_gds.log
+	grep -q '^antenna-gds: Ant.b_Metal[0-9]: [0-9]* markers' $(CHECKS)/antenna_bad/antenna_gds.log || \
+	  { echo "antenna-gds-bad: FAIL, no cumulative metal marker"; exit 1; }
+	@echo "antenna-gds-bad: PASS, the GDS without diodes failed"

@@ -21,7 +21,7 @@ A1_SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 A1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach m,$(A1_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
-.PHONY: a1-layout a1-check a1-synth a1-equiv signoff-a1 views-a1 scan-shift-a1 scan-report-a1
+.PHONY: a1-layout a1-check a1-synth a1-equiv signoff-a1 views-a1 antenna-gds-a1 scan-shift-a1 scan-report-a1
 
 # ----------------------------------------------------------------------------
 # ECO stage
@@ -29,7 +29,7 @@ A1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 # Stamped on content like the flow stages. The stamp has a name of its own,
 # because the A0 flow's stamps include an eco stage.
 A1_ECO_INPUTS = $(addprefix $(A0_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.v) \
-                $(BLOCK_DIR)/eco_a1.tcl eco/a1_netlist.py
+                $(addprefix $(BLOCK_DIR)/,eco_a1.tcl sram_diodes.tcl blockages.tcl) eco/a1_netlist.py
 
 $(A1_STAMPS)/a1_eco.md5: FORCE | $(A0_RESULTS)/6_final.gds
 	@mkdir -p $(A1_STAMPS)
@@ -80,6 +80,9 @@ signoff-a1: $(A1_RESULTS)/6_final.gds a1-synth
 # ----------------------------------------------------------------------------
 views-a1: $(A1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(A1_RESULTS) VIEW_TAG=a1
+
+antenna-gds-a1: $(A1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(A1_RESULTS)/6_final.gds ANTENNA_WORK=$(CHECKS)/antenna_gds_a1
 
 # The spare flop that the change takes keeps its scan position.
 scan-shift-a1: $(A1_RESULTS)/6_final.gds

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] sram_diodes.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -271,6 +272,7 @@ utl::report "Write bus delay cells: $delayed"
 # ----------------------------------------------------------------------------
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
+lappend rerouted {*}[sram_diodes_follow]
 
 # Nets of new, moved or resized cells lose their wires and are routed again.
 lappend rerouted {*}[changed_nets $before]

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] sram_diodes.tcl]
 
 set a0_dir  $::env(A0_RESULTS)
 set reports $::env(REPORTS_DIR)
@@ -848,6 +849,9 @@ dict for {name pins} $flop_pins {
         if {[[[$block findInst $name] findITerm $pin] getNet] ne $net} { utl::error FLW 908 "A1: $name/$pin left its net" }
     }
 }
+
+# A diode stays at its SRAM pin and follows that pin onto a new net.
+lappend touched {*}[sram_diodes_follow]
 
 # Rerouted nets: each net whose pins changed loses its wires.
 set touched [lsort -unique $touched]

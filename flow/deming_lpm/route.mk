@@ -8,7 +8,7 @@
 # The Liberty limits (2.5 ns, 0.3 pF) let a small gate drive a lane hop of
 # 1 mm with 2 ns of delay, so repair at global route works to 40% of the slew
 # limit and half the load limit.
-export PRE_GLOBAL_ROUTE_TCL         = $(BLOCK_DIR)/flop_sizes.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(BLOCK_DIR)/pre_global_route.tcl
 export SLEW_MARGIN                  = 60
 export CAP_MARGIN                   = 50
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose

@@ -41,7 +41,7 @@ signoff-compact: $(A1_RTL)
 	$(COMPACT) views || failed="$$failed views"; \
 	{ signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) -v $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1; \
 	  echo $$? > $(SIGNOFF_COMPACT_LOG).rc; } & \
-	for check in check-floorplan-final scan-shift xprop report-clock report-stages; do \
+	for check in check-floorplan-final scan-shift xprop report-clock report-stages antenna-gds; do \
 	  $(COMPACT) $$check SCAN_DB=build/compact/results/ihp-sg13g2/$(COMPACT_BLOCK)/base/6_final.odb \
 	    || failed="$$failed $$check"; \
 	done; \
