@@ -294,11 +294,13 @@ check-floorplan-final: gds
 
 # A0's sign-off and GDS antenna check run in the background while stepping
 # A1 is built from A0's routed database and checked. The project's own checks
-# run on the final databases.
+# run on the final databases. A background job calls no make target of the
+# flow, since two makes in one build folder race on the stage stamps.
 signoff-steppings: views
 	@mkdir -p build/signoff; failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).rc; } & \
-	{ $(MAKE) --no-print-directory antenna-gds > $(ANTENNA_LOG) 2>&1; echo $$? > $(ANTENNA_LOG).rc; } & \
+	{ $(ANTENNA_CHECK) --gds $(RESULTS)/6_final.gds --work $(CHECKS)/antenna_gds > $(ANTENNA_LOG) 2>&1; \
+	  echo $$? > $(ANTENNA_LOG).rc; } & \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
@@ -306,7 +308,8 @@ signoff-steppings: views
 	$(MAKE) --no-print-directory signoff-a1 SIGNOFF_A1_FLAGS="$(SIGNOFF_FLAGS) $(SIGNOFF_A1_FLAGS)" > $(SIGNOFF_A1_LOG) 2>&1 \
 	  || failed="$$failed signoff-a1"; \
 	cat $(SIGNOFF_A1_LOG); \
-	{ $(MAKE) --no-print-directory antenna-gds-a1 > $(ANTENNA_A1_LOG) 2>&1; echo $$? > $(ANTENNA_A1_LOG).rc; } & \
+	{ $(ANTENNA_CHECK) --gds $(A1_RESULTS)/6_final.gds --work $(CHECKS)/antenna_gds_a1 > $(ANTENNA_A1_LOG) 2>&1; \
+	  echo $$? > $(ANTENNA_A1_LOG).rc; } & \
 	for check in a1-check a1-equiv scan-shift-a1 views-a1 xor-a1 xor-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

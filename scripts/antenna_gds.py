@@ -76,17 +76,37 @@ categories = [category.findtext("name") for category in root.iter("category")]
 if not any(name and name.startswith("Ant.b") for name in categories):
     fail(f"the report {report} has no Ant.b category")
 
+# Every gate over the limit shows in its first failing layer's category and
+# in each one above it, so gates are listed once, at their first layer.
+layer_order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 markers = {}
+gates = {}
 for item in root.iter("item"):
     category = (item.findtext("category") or "").strip("'")
-    values = [value.text or "" for value in item.iter("value")]
-    markers.setdefault(category, []).append(values)
+    texts = [value.text or "" for value in item.iter("value")]
+    markers[category] = markers.get(category, 0) + 1
+    polygon = next((text for text in texts if text.startswith("polygon")), "")
+    ratios = dict(re.findall(r"\[#(\w+)\] float: ([-0-9.e+]+)", " ".join(texts)))
+    layer = category.split("_", 1)[1] if "_" in category else ""
+    key = (category.split("_")[0], polygon)
+    if key in gates and layer in layer_order and layer_order.index(gates[key][0]) <= layer_order.index(layer):
+        continue
+    gates[key] = (layer, ratios)
 
 print(f"antenna-gds: {args.gds}, {len(categories)} rules")
 for category in sorted(markers):
-    print(f"antenna-gds: {category}: {len(markers[category])} markers")
-    for values in markers[category][:20]:
-        print(f"  {' '.join(values)}")
+    print(f"antenna-gds: {category}: {markers[category]} markers")
+ratio_names = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+               "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
+for (rule, polygon), (layer, ratios) in sorted(gates.items(), key=lambda entry: entry[0]):
+    corners = [float(number) for number in re.findall(r"-?[0-9.]+", polygon)]
+    centre = ""
+    if len(corners) >= 4:
+        xs, ys = corners[0::2], corners[1::2]
+        centre = f"gate at ({(min(xs) + max(xs)) / 2:.2f} {(min(ys) + max(ys)) / 2:.2f})"
+    ratio = ratios.get(ratio_names.get(layer, ""), "")
+    figure = f", ratio {float(ratio):.1f} from {layer}" if ratio else ""
+    print(f"antenna-gds: {rule} {centre}{figure}")
 if markers:
-    fail(f"{sum(len(items) for items in markers.values())} antenna markers")
+    fail(f"{len(gates)} gates over the limit, {sum(markers.values())} markers")
 print("antenna-gds: PASS, no antenna marker")

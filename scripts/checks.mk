@@ -76,16 +76,17 @@ xprop-bad: $(RESULTS)/1_synth.odb
 ANTENNA_GDS     ?= $(RESULTS)/6_final.gds
 ANTENNA_WORK    ?= $(CHECKS)/antenna_gds
 ANTENNA_THREADS ?= 4
+ANTENNA_CHECK    = python3 scripts/antenna_gds.py --threads $(ANTENNA_THREADS)
 
 antenna-gds: $(ANTENNA_GDS)
-	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --work $(ANTENNA_WORK) --threads $(ANTENNA_THREADS)
+	$(ANTENNA_CHECK) --gds $(ANTENNA_GDS) --work $(ANTENNA_WORK)
 
 # The final GDS without its diodes must fail.
 antenna-gds-bad: $(ANTENNA_GDS)
 	mkdir -p $(CHECKS)/antenna_bad
 	$(PYTHON_EXE) tests/cases/antenna_bad/remove_diodes.py $(ANTENNA_GDS) $(CHECKS)/antenna_bad/no_diodes.gds
-	if python3 scripts/antenna_gds.py --gds $(CHECKS)/antenna_bad/no_diodes.gds --work $(CHECKS)/antenna_bad \
-	    --threads $(ANTENNA_THREADS) > $(CHECKS)/antenna_bad/antenna_gds.log; then \
+	if $(ANTENNA_CHECK) --gds $(CHECKS)/antenna_bad/no_diodes.gds --work $(CHECKS)/antenna_bad \
+	    > $(CHECKS)/antenna_bad/antenna_gds.log; then \
 	  cat $(CHECKS)/antenna_bad/antenna_gds.log; echo "antenna-gds-bad: FAIL, the GDS without diodes passed"; exit 1; fi
 	cat $(CHECKS)/antenna_bad/antenna_gds.log
 	grep -q '^antenna-gds: Ant.b_Metal[0-9]: [0-9]* markers' $(CHECKS)/antenna_bad/antenna_gds.log || \
