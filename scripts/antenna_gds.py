@@ -72,7 +72,7 @@ if not os.path.isfile(report):
 # Markers
 # ----------------------------------------------------------------------------
 root = ElementTree.parse(report).getroot()
-categories = [category.findtext("name") for category in root.iter("category")]
+categories = [category.findtext("name") for category in root.iterfind("categories/category")]
 if not any(name and name.startswith("Ant.b") for name in categories):
     fail(f"the report {report} has no Ant.b category")
 
