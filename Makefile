@@ -248,12 +248,13 @@ early: place
 include scripts/checks.mk
 include eco/a1.mk
 include scripts/memory_test.mk
+include scripts/label_range.mk
 include flow/deming_lpm_compact/compact.mk
 include flow/deming_lpm/a1.mk
 include tb/tb.mk
 
 ci: model-selftest function function-a1 random-start random-start-bad random-start-a1 ci-flow early scan-shift scan-shift-bad xprop xprop-bad \
-    memory-test memory-test-bad compact-ci-flow compact-early
+    memory-test memory-test-bad label-range label-range-bad compact-ci-flow compact-early
 
 # IR-drop feed points follow the TopMetal1 stripes of the grid.
 power-sources: $(RESULTS)/2_floorplan.odb

@@ -935,6 +935,16 @@ production memory test over APB (``make memory-test``) and the list of
 registers and cells at the macro pins by scan chain (``make scan-report``)
 are given in the Deming-LPM Integration Notes, sections 7 and 8.
 
+``make label-range`` writes the label and next-hop tables over APB, with a
+live action in every label word, and sends every label from ``LABEL_BASE`` to
+512 above it, counted in 20 bits, and two below it, at each of the bases
+0xFFFFF, 0xFFF00, 0xFFE01 and 0x12345. Each label inside the table must give
+its word's result and every other label a label miss, as the Deming-LPM
+Interface Specification, section 2.3, requires of labels that wrap past
+0xFFFFF. ``make label-range-bad`` runs the test on a copy of the RTL whose
+range check ignores the borrow bit of the difference, and that run must fail
+with the lines listed in ``tests/cases/label_range_bad``.
+
 11.4 Sign-off
 -------------
 
@@ -974,7 +984,8 @@ compact derivative with the constraint and floorplan checks (a planted bad
 floorplan of each must fail), the early sign-off run on each placed
 database, the reset runs from ten random power-up states with the RTL
 assertions on for A0's RTL and for A1's, the scan shift and four-state
-reset checks and the memory test, each with a bad input that must fail.
+reset checks, the memory test and the label range test, each with a bad input
+that must fail.
 The derivative's bench is A1's and runs in ``function-a1``.
 
 Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
@@ -984,7 +995,8 @@ Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
 ``xor-a1`` and ``xor-bad``, ``function-a1``, ``random-start``,
 ``random-start-a1``, ``scan-shift``, ``scan-report`` and
 ``scan-report-a1``, ``memory-test``, ``memory-test-bad`` and
-``memory-test-a1`` (A1's RTL, outside CI), ``make
+``memory-test-a1`` (A1's RTL, outside CI), ``label-range`` and
+``label-range-bad``, ``make
 model`` (the Murphi models, outside CI) and ``eco/count_a1_gates.sh`` (the
 A1 gate count, after ``make synth a1-synth``).
 

@@ -34,13 +34,13 @@ def expected_counts():
 
 
 # Sources in the order of the design's list, from the chosen RTL folder
-def sources(rtl):
+def sources(rtl, harness=HARNESS):
     design = json.loads((REPO / "design.json").read_text())
     models = [SRAM_VERILOG / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
               SRAM_VERILOG / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
               SRAM_VERILOG / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               REPO / "tb/kit_cells.sv"]
-    return models + [rtl / Path(path).name for path in design["files"]] + [HARNESS]
+    return models + [rtl / Path(path).name for path in design["files"]] + [harness]
 
 
 # ----------------------------------------------------------------------------
@@ -49,8 +49,8 @@ def sources(rtl):
 # The binary is reused when the tool version, the command and every source
 # are unchanged. A lock keeps two targets of one make run from building at
 # once.
-def build(work, jobs, rtl):
-    files = sources(rtl)
+def build(work, jobs, rtl, harness=HARNESS, top="memory_test_tb", name="memory_test"):
+    files = sources(rtl, harness)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         return None, f"missing {', '.join(missing)}"
@@ -58,10 +58,10 @@ def build(work, jobs, rtl):
         return None, "verilator not found"
 
     objects = work / "obj"
-    binary = objects / "memory_test"
+    binary = objects / name
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "-DFUNCTIONAL", "--top-module", "memory_test_tb", "--Mdir", str(objects), "-o", "memory_test",
+               "-DFUNCTIONAL", "--top-module", top, "--Mdir", str(objects), "-o", name,
                "-j", str(jobs), "--output-groups", str(jobs), "--output-split-cfuncs", "1000", *map(str, files)]
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60).stdout
     digest = hashlib.sha256(version.encode())
