@@ -104,8 +104,10 @@ set spare_flops [get_cells spare_*_sg13g2_sdfrbpq_1]
 set_dont_touch $spare_flops
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 # Buffer removal, pin swaps and cloning would move pins off nets whose
-# wires stay, so only sizing and new buffers are used here.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# wires stay, so only sizing and new buffers are used here. A layout's setup
+# may set a wider margin than 0.05 ns.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 report_slack "Setup repaired"
 
 # ----------------------------------------------------------------------------

@@ -44,3 +44,9 @@ export SETUP_SLACK_MARGIN = 0.25
 # ECO stage
 # ----------------------------------------------------------------------------
 export ECO_CLOCK_TCL = $(COMPACT_DIR)/eco_clock.tcl
+
+# The queue-count path into the command engine (group all) lost 0.14 ns from
+# the ECO's repaired slack to sign-off in run-38, through the rerouted nets
+# of the repair, and missed by 0.064 ns with a margin of 0.05 ns. Setup
+# repair on the routed database keeps 0.25 ns.
+export ECO_SETUP_MARGIN = 0.25
