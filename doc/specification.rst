@@ -212,12 +212,10 @@ global route, every macro input on a logic net (``A_CLK``, ``A_MEN``,
 ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN``, 660 pins) takes an
 ``sg13g2_antennanp`` in the free site nearest its pin, in the first rows
 beyond the pin edge, and every gate that an ``A_DOUT`` drives (544 read
-registers) takes one beside it. The tied pins have their tie cells beside
-them and take none. Each diode names its pin, and the ECO stage and the A1
-change move a diode onto its pin's net wherever repair or the change has
-put a cell between them. ``make antenna-gds`` runs the kit's antenna deck
-on the final GDS, macro contents included, with a diode counted only from
-the layer that joins it to the gate.
+registers) takes one beside it. Tied pins take none. Each diode names its
+pin, and the ECO stage and the A1 change move a diode onto its pin's net wherever repair or the change has
+put a cell between them. The antenna check of the GDS is given in section
+11.3.
 
 Every register that can reach a macro pin or a clock-gate enable is reset
 synchronously from the core reset, or has no reset. An asynchronous reset can
@@ -935,6 +933,14 @@ production memory test over APB (``make memory-test``) and the list of
 registers and cells at the macro pins by scan chain (``make scan-report``)
 are given in the Deming-LPM Integration Notes, sections 7 and 8.
 
+``make antenna-gds`` runs the PDK's antenna rule deck on a final GDS with
+the macros' contents, changed so that a diode protects a gate only from the
+layer that joins the two, and fails on any gate at or above the ratio of 200. The
+router's own check reads only the macro abstract, and the deck as shipped
+takes a diode anywhere on the net as protection. ``make antenna-gds-bad``
+runs it on the final GDS with every antenna diode taken out, which must
+fail on cumulative metal ratios.
+
 ``make label-range`` writes the label and next-hop tables over APB, with a
 live action in every label word, and sends every label from ``LABEL_BASE`` to
 512 above it, counted in 20 bits, and two below it, at each of the bases
@@ -964,13 +970,13 @@ stage only when the content of its inputs changes. Stepping A1 is built by
 
 ``make signoff`` rebuilds what changed and runs, for A0, the whole sign-off
 and the project's own checks on the final database (floorplan, scan shift,
-four-state reset, ``report-clock``). For A1 it runs its sign-off, the
+four-state reset, ``report-clock``, ``antenna-gds``). For A1 it runs its sign-off, the
 comparison with A0 (``a1-check``), the proof against the patched RTL
-(``a1-equiv``), scan shift, its views and the XOR with A0 through Contact
-with its moved-cell bad case. Beside them it builds the compact derivative
+(``a1-equiv``), scan shift, its views, the XOR with A0 through Contact
+with its moved-cell bad case and ``antenna-gds-a1``. Beside them it builds the compact derivative
 from A1's RTL in ``build/compact`` and runs its sign-off and its own checks
-(``make signoff-compact``: the floorplan, scan shift, four-state reset and
-``report-clock`` on its final database, the table of worst paths by stage
+(``make signoff-compact``: the floorplan, scan shift, four-state reset,
+``report-clock`` and ``antenna-gds`` on its final database, the table of worst paths by stage
 and the final layout on sign-off's extraction). Any flow, report or check
 target runs on the derivative as ``make compact-<target>``. From an empty
 ``build/`` ``make signoff`` took 131 minutes at eight threads a flow with
@@ -996,7 +1002,8 @@ Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
 ``random-start-a1``, ``scan-shift``, ``scan-report`` and
 ``scan-report-a1``, ``memory-test``, ``memory-test-bad`` and
 ``memory-test-a1`` (A1's RTL, outside CI), ``label-range`` and
-``label-range-bad``, ``make
+``label-range-bad``, ``antenna-gds``, ``antenna-gds-a1`` and
+``antenna-gds-bad`` (outside CI), ``make
 model`` (the Murphi models, outside CI) and ``eco/count_a1_gates.sh`` (the
 A1 gate count, after ``make synth a1-synth``).
 
