@@ -30,10 +30,8 @@ inside ``u_label``:
    antenna-gds: Ant.b gate at (468.95 175.82), ratio 201.4 from Metal4
    antenna-gds: FAIL, 10 gates over the limit, 44 markers
 
-The first three are the address pins ``A_ADDR[7]``, ``A_ADDR[4]`` and
-``A_ADDR[6]`` of the label table. Their nets reach the driver only through
-Metal5, so the Metal4 above the pin counts against the macro's gates alone.
-Stepping A1 is A0 through Contact and carries the same nets.
+The markers are gate outlines, so the check names no net. Stepping A1 is
+A0 through Contact and was not checked in this state.
 
 2. Fix
 ======
