@@ -1108,11 +1108,6 @@ foreach spare $spares {
     if {$cell eq "sg13g2_antennanp" && [[$inst findITerm A] getNet] eq "NULL"} { lappend diodes $inst }
 }
 set diode_guard [expr {20 * $dbu}]
-# A gate of A0 on a tapped net can take neither a repeater nor a moved
-# driver, and the pin-edge groups of row D carry no diode. Such a gate takes
-# a free spare diode up to 250 um away as the last choice. In run-39 two
-# gates of u_walk3 below row D had none within 100 um.
-set diode_reach [expr {250 * $dbu}]
 set unrepaired {}
 check_antennas -report_file $reports/6_0_a1_antennas.log
 for {set round 1} {$round <= 3} {incr round} {
@@ -1133,14 +1128,12 @@ for {set round 1} {$round <= 3} {incr round} {
             if {![llength $diode] || [lindex $diode 1] > $reach} {
                 set moved [insert_repeater $net $inst_name]
                 if {![llength $moved]} { set moved [move_driver $net $inst_name] }
-                if {[llength $moved]} {
-                    foreach moved_net $moved { dict set repaired [$moved_net getName] $moved_net }
-                    break
-                }
-                if {![llength $diode] || [lindex $diode 1] > $diode_reach} {
+                if {![llength $moved]} {
                     dict set unrepaired "$net_name at $inst_name" 1
                     continue
                 }
+                foreach moved_net $moved { dict set repaired [$moved_net getName] $moved_net }
+                break
             }
             set diode [lindex $diode 0]
             set diodes [lsearch -all -inline -not -exact $diodes $diode]
