@@ -31,23 +31,21 @@ Clock         Rate      Relation
 
 The port budgets are counted from the mean arrival of each clock at the
 slice's port registers, so the chip's clock tree must balance the slice's
-insertion delay, which the hand-off timing views give. The views of
-release 1.4 (run-36, commit f3b172c, ``clock_insertion.txt`` beside the
-views) give the figures below, in ns, from the clock pin to the clocked
-pins; the register mean is the rising edge's mean arrival at the flops.
-Stepping A1 keeps A0's tree, and its views are written the same way. Its
-new loads move ``core_clk``'s register mean by 1 to 3 ps (2.298 ns slow,
-1.456 ns typical, 0.987 ns fast) and its extremes by at most 3 ps.
+insertion delay, which the hand-off timing views give. A0's views of
+run-39 (commit 40dbabd, ``clock_insertion.txt`` beside the views) give the
+figures below, in ns, from the clock pin to the clocked pins; the register
+mean is the rising edge's mean arrival at the flops. Stepping A1 keeps A0's
+tree, and its views are written the same way.
 
 ======  ============  =============  =============  =============
 Corner  Clock         min (rise)     max (rise)     register mean
 ======  ============  =============  =============  =============
-slow    ``core_clk``  1.854          2.699          2.295
-slow    ``apb_clk``   0.399          0.477          0.431
-typ     ``core_clk``  1.165          1.734          1.454
-typ     ``apb_clk``   0.254          0.306          0.275
-fast    ``core_clk``  0.790          1.190          0.986
-fast    ``apb_clk``   0.174          0.208          0.187
+slow    ``core_clk``  1.885          2.735          2.289
+slow    ``apb_clk``   0.399          0.481          0.431
+typ     ``core_clk``  1.189          1.751          1.451
+typ     ``apb_clk``   0.255          0.309          0.276
+fast    ``core_clk``  0.809          1.195          0.985
+fast    ``apb_clk``   0.176          0.212          0.190
 ======  ============  =============  =============  =============
 
 The SRAM clock pins are on the same tree and arrive first (the min column);
@@ -563,61 +561,73 @@ views and sign-off results.
 10. Sign-off state
 ==================
 
-Release 1.4 is signed off. Its release run, ``make signoff`` from a clean
-checkout of commit 0756471 with no ``build/`` (run-37), built all three
-layouts from the RTL to GDS with their ECOs, gave SIGNOFF PASS for
-``deming_lpm``, ``deming_lpm-a1`` and ``deming_lpm_compact``, and passed
-every project check. ``signoff run --release`` then passed for all three
-on the same build. The final databases equal those of run-36, in which
-the layouts were first built and closed. One project target of the
-derivative stands open in ``signoff/pending`` (section 10.2).
+Every SRAM input on a logic net and every gate that an SRAM output drives
+has an antenna diode beside it (Deming-LPM Specification, section 3.4), and
+``make antenna-gds`` checks the antenna ratio of each final GDS with the
+SRAMs' contents. Release 1.4 passed sign-off, but its A0 fails that check
+on five nets of ``u_label`` (ratios up to 255.8 against 200, run-38), and
+its A1 keeps those nets and was not checked, so its GDS is not fit for
+tape-out. Run-39, ``make signoff`` from a clean
+checkout of commit 40dbabd with no ``build/``, rebuilt all three layouts
+with the diodes. A0 and the derivative passed there. A1 failed the antenna
+rule on two nets that its change reroutes, and is not signed off (section
+10.2). No release has been made since 1.4.
 
 10.1 Closed
 -----------
 
-For A0 and A1 every check of the ``signoff`` command passed on run-37's
-final databases: function, coverage, mutants, equivalence, RTL checks,
-crossings, gate-level simulation, structure, placement, macro clearance
-with DRC and LVS clean, routing, antennas, slew, load and fanout, the power
-grid and IR drop, the designed clock tree, setup and hold in both modes at
-every corner, die area, and for A1 the frozen check against the new A0
-(ports, pins, pin order, outline, placement, base layers and clock tree
-kept) with its own targets. So did every check for the derivative on its
-final database of run-37.
+For A0 and the derivative every check of the ``signoff`` command passed on
+run-39's final databases: function, coverage, mutants, equivalence, RTL
+checks, crossings, gate-level simulation, structure, placement, macro
+clearance with DRC and LVS clean, routing, antennas, slew, load and fanout,
+the power grid and IR drop, the designed clock tree, setup and hold in both
+modes at every corner, and die area. For A1 every check but the antenna
+check passed on run-39's final database, the frozen check against A0
+included.
 
 The project's own checks passed on the same databases. On A0 and on the
 derivative these are the floorplan check (each against its own outline and
 utilization bound), spare area and reach, scan shift, the four-state reset
-simulation and ``make report-clock``. On A1 they are ``a1-check`` (no
-untouched net rerouted), ``a1-equiv`` (its own proof against the patched
-RTL), scan shift through all chains with the spare flop in its place, the
-hand-off views, and the XOR of every layer through Contact with A0, which
-is empty while its bad case with one moved cell fails as it must. The
-reset runs pass from ten random power-up states with the RTL assertions on,
-for A0's RTL and for A1's, which the derivative shares (``make
-random-start`` and ``make random-start-a1``, in CI). The memory test of
-section 8 passes on A0's RTL and fails on each of its three injected faults
-(run-35, before the change; it runs in CI).
+simulation, ``make report-clock`` and ``make antenna-gds``. On A1 they are
+``a1-check`` (no untouched net rerouted), ``a1-equiv`` (its own proof
+against the patched RTL), scan shift through all chains with the spare flop
+in its place, the hand-off views, the XOR of every layer through Contact
+with A0, which is empty while its bad case with one moved cell fails as it
+must. The GDS check fails as it must on release 1.4's
+A0 and on run-38's A0 with its diodes taken out (``make antenna-gds-bad``,
+189 gates over the limit). The reset runs pass from ten random power-up
+states with the RTL assertions on, for A0's RTL and for A1's, which the
+derivative shares (``make random-start`` and ``make random-start-a1``, in
+CI). The memory test of section 8 and the label range test pass on A0's RTL
+and fail on their bad inputs, in CI.
 
-The setup margin of A1 is +0.295 ns at the slow corner and that of A0
-+0.378 ns, both on the command engine's table flag into ``LABEL_BASE``,
-which change 2's index decode loads in A1. The walk change (change 1)
-meets timing: A0's ECO stage buffers weak drivers on every path within
-0.3 ns of failing, and in A1 the worst path into a walk level's next-hop
-register has +0.58 ns at the slow corner on sign-off's extraction (walk 6;
-walk 4, which missed by 0.062 ns before that rule, has +0.64 ns).
+The setup margin of A0 is +0.291 ns at the slow corner, on a walk hop into
+``u_node6``'s address. A0's ECO stage buffers weak drivers on every path
+within 0.3 ns of failing, which leaves room for the walk change of A1.
 
 10.2 Open
 ---------
 
-For the steppings nothing is open. For the compact derivative the
-global-route correlation target is open: the worst path of each group at
-global route lies within 0.10 ns of the routed database in six of nine
-groups in run-36 and run-37 (four in run-34), after the three attempts that row
-``correlation`` of ``signoff/pending`` lists. The derivative's clock tree
-misses its gated-spread target (0.617 ns against 0.40 ns) and meets its
-insertion delay and port-register targets in run-36 and run-37 (Deming-LPM
-Specification, section 13.6).
+Stepping A1 breaks the antenna rule on two nets in run-39. Change 1 taps
+bits 38 and 40 of node 3's word, and the reroute of each net leaves an A0
+gate of ``u_walk3`` below row D on Metal3 joined to its driver only from
+Metal4 up: ``u_walk3/_776_/C`` at a ratio of 341.14 and ``u_walk3/_781_/A``
+at 233.21, against 200. ``antenna-gds`` finds the same gates at 341.7 and
+233.6. The ECO's repair found no free spare diode within 100 um, and its
+repeater and driver moves serve only gates of the change, whose 30 cells
+are all taken. ``repair_antennas -jumper_only`` inserted no jumper on these
+nets. A free spare diode up to 250 um away cleared both in run-40, but its
+wire shorted to the fixed tie net of ``u_node5``'s ``A_BM[43]`` on Metal2,
+which the router's own count does not report and sign-off's routing and
+LVS checks found, so that rule was taken out again. Both misses stand in
+``signoff/pending``.
+
+For the compact derivative the global-route correlation target
+is open: the worst path of each group at global route lies within 0.10 ns
+of the routed database in five of nine groups in run-39 (six in run-36,
+four in run-34), after the three attempts that row ``correlation`` of
+``signoff/pending`` lists. The derivative's clock tree misses its
+gated-spread target (Deming-LPM Specification, section 13.6).
 
 11. Compact derivative
 ======================
@@ -655,7 +665,7 @@ sign-off state is given in the README with the run that made it.
 12. Known limitations
 =====================
 
-The limitations below hold for the released layouts of run-36 and are
+The limitations below hold for the layouts of run-39 and run-40 and are
 kept in view. None of them fails a target of the specification unless it
 says so.
 
@@ -676,9 +686,15 @@ says so.
   cannot match by name free (307 outputs of the patched synthesis, 89 of
   the layout), where the sign-off equivalence check is complete.
 - The tree's own targets for port registers (150 ps from their mean) and
-  gated spread (0.40 ns) are missed at the slow corner, with 179 ps and
-  0.533 ns in A0 and 131 ps and 0.617 ns in the derivative. The port registers stay
+  gated spread (0.40 ns) are missed at the slow corner in run-39, with
+  152 ps and 0.557 ns in A0 and a gated spread of 0.487 ns in the
+  derivative, whose port registers are at 120 ps. The port registers stay
   within the sign-off limit of 300 ps.
+- The GDS antenna check takes a marker's ratio from the PDK's deck, which
+  names no net, so a failing gate is found by its position. The check reads
+  the SRAMs' GDS as the PDK ships it. A1's antenna repair can join a spare
+  diode up to 250 um from the gate that it protects, with the wire that
+  this takes.
 - A1's changes use spares under other wires only as a last choice, because
   the router's own count does not report a short against A0's fixed wires
   (run-24). In run-36 no change took one.

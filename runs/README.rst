@@ -51,6 +51,9 @@ run-34    8403836     release run [22]         +0.078    0.000     +0.025   0   
 run-35    79b5524     memory test (RTL) [23]   --        --        --       --          --       --
 run-36    f3b172c     release run [24]         +0.378    0.000     +0.021   0           0        578,710
 run-37    0756471     release run [25]         +0.378    0.000     +0.021   0           0        578,710
+run-38    2cf5519     sign-off, failed [26]    +0.413    0.000     +0.025   0           0        585,832
+run-39    40dbabd     sign-off [27]            +0.291    0.000     +0.023   0           0        585,614
+run-40    018af16     A1 on run-39 [28]        +0.223    0.000     +0.022   0           1 short  585,614
 ========  ==========  =======================  ========  ========  =======  ==========  =======  ===========
 
 [1] A global-route probe on the placed database, outside the flow.
@@ -177,6 +180,12 @@ Records:
   again, with the fixes that the new netlists needed; release 1.4.
 * ``run-37.rst``: the release run of release 1.4 from a clean checkout;
   all three layouts signed off, equal to run-36's.
+* ``run-38.rst``: release 1.4's A0 fails the GDS antenna check; the SRAM
+  pin diodes, and four faults of the first build with them.
+* ``run-39.rst``: all three layouts with the diodes from a clean checkout;
+  A0 and the derivative signed off, A1 two antenna violations.
+* ``run-40.rst``: A1 with a farther spare diode on run-39's A0; antenna
+  rule met, one short; the rule taken out again.
 * ``releases.rst``: every release with its commit and release run.
 
 [18] The compact derivative on the platform's estimates, on the working tree
@@ -213,3 +222,15 @@ run-36's.
 one ``make signoff`` (``run-37.rst``). Figures of A0; every final DEF and
 every row of ``signoff.csv`` equal run-36's, and all three configurations
 passed sign-off.
+
+[26] All three layouts from an empty ``build/`` at commit 2cf5519
+(``run-38.rst``). Figures of A0; the derivative missed setup by 0.064 ns,
+and all three failed the lock check.
+
+[27] All three layouts from an empty ``build/`` at commit 40dbabd
+(``run-39.rst``). Figures of A0; the derivative passed with setup
++0.229 ns and hold +0.033 ns, and A1 failed the antenna rule on two nets.
+
+[28] Stepping A1 alone, built with commit 018af16's antenna repair on
+run-39's A0 in the same build folder (``run-40.rst``). Figures of A1; its
+antenna check passed, and its routing and LVS checks failed on one short.

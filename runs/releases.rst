@@ -10,6 +10,12 @@ Each release is one commit, built by its release run from a clean clone of
 that commit with no ``build/``. The releases are listed newest first. The
 run records beside this file give each release run in full.
 
+Release 1.4's A0 breaks the antenna rule in the GDS on five nets of
+``u_label`` when the metal inside the SRAM is counted (``run-38.rst``), and
+its A1 keeps those nets. The layouts with antenna diodes at the SRAM pins
+(``run-39.rst``) have not been released, since their A1 still breaks the
+rule on two nets (``run-40.rst``).
+
 1. Release 1.4
 ==============
 
