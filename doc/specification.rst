@@ -213,9 +213,9 @@ global route, every macro input on a logic net (``A_CLK``, ``A_MEN``,
 ``sg13g2_antennanp`` in the free site nearest its pin, in the first rows
 beyond the pin edge, and every gate that an ``A_DOUT`` drives (544 read
 registers) takes one beside it. Tied pins take none. Each diode names its
-pin, and the ECO stage and the A1 change move a diode onto its pin's net wherever repair or the change has
-put a cell between them. The antenna check of the GDS is given in section
-11.3.
+pin, and the ECO stage and the A1 change move a diode onto its pin's net
+wherever repair or the change has put a cell between them. The antenna
+check of the GDS is given in section 11.3.
 
 Every register that can reach a macro pin or a clock-gate enable is reset
 synchronously from the core reset, or has no reset. An asynchronous reset can
@@ -970,17 +970,19 @@ stage only when the content of its inputs changes. Stepping A1 is built by
 
 ``make signoff`` rebuilds what changed and runs, for A0, the whole sign-off
 and the project's own checks on the final database (floorplan, scan shift,
-four-state reset, ``report-clock``, ``antenna-gds``). For A1 it runs its sign-off, the
+four-state reset, ``report-clock``, ``antenna-gds``). For A1 it runs its
+sign-off, the
 comparison with A0 (``a1-check``), the proof against the patched RTL
 (``a1-equiv``), scan shift, its views, the XOR with A0 through Contact
-with its moved-cell bad case and ``antenna-gds-a1``. Beside them it builds the compact derivative
+with its moved-cell bad case and ``antenna-gds-a1``. Beside them it builds
+the compact derivative
 from A1's RTL in ``build/compact`` and runs its sign-off and its own checks
 (``make signoff-compact``: the floorplan, scan shift, four-state reset,
-``report-clock`` and ``antenna-gds`` on its final database, the table of worst paths by stage
-and the final layout on sign-off's extraction). Any flow, report or check
+``report-clock`` and ``antenna-gds`` on its final database, the table of
+worst paths by stage and the final layout on sign-off's extraction). Any flow, report or check
 target runs on the derivative as ``make compact-<target>``. From an empty
-``build/`` ``make signoff`` took 131 minutes at eight threads a flow with
-the three layouts side by side (run-34).
+``build/`` ``make signoff`` took 119 minutes at eight threads a flow with
+the three layouts side by side (run-39).
 
 ``make ci``, the test command of continuous integration, runs the
 reference model's self-test, the sign-off function checks (lock, design,
