@@ -114,5 +114,13 @@ utilization            53.3%         53.9%         58.1%         58.8%
 GDS antenna gates      10            0             not run       0
 =====================  ============  ============  ============  ============
 
-Not run: ``antenna-gds-bad``, the spare map and the pictures, since the
-layouts were built again in run-39.
+``make antenna-gds-bad`` was run afterwards on A0's GDS. It took out all
+1,442 antenna diodes, and the check failed as it must:
+
+.. code-block:: text
+
+   antenna-gds: FAIL, 189 gates over the limit, 666 markers
+   antenna-gds-bad: PASS, the GDS without diodes failed
+
+Not run: the spare map and the pictures, since the layouts were built
+again in run-39.
