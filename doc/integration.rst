@@ -692,9 +692,11 @@ says so.
   within the sign-off limit of 300 ps.
 - The GDS antenna check takes a marker's ratio from the PDK's deck, which
   names no net, so a failing gate is found by its position. The check reads
-  the SRAMs' GDS as the PDK ships it. A1's antenna repair can join a spare
-  diode up to 250 um from the gate that it protects, with the wire that
-  this takes.
+  the SRAMs' GDS as the PDK ships it.
+- A1's antenna repair joins a spare diode only within 100 um of the failing
+  gate, and its other remedies serve only gates of the change. The
+  pin-edge groups of row D carry no diode, so an A0 gate there on a net
+  that the change reroutes has no remedy (section 10.2).
 - A1's changes use spares under other wires only as a last choice, because
   the router's own count does not report a short against A0's fixed wires
   (run-24). In run-36 no change took one.
