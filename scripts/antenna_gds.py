@@ -77,8 +77,13 @@ if not any(name and name.startswith("Ant.b") for name in categories):
     fail(f"the report {report} has no Ant.b category")
 
 # Every gate over the limit shows in its first failing layer's category and
-# in each one above it, so gates are listed once, at their first layer.
-layer_order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# in each one above it, so gates are listed once, at their first layer. The
+# deck's cumulative ratio of each layer, from the bottom up:
+cumulative_ratio = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+                    "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2",
+                    "Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
+                    "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
+layer_order = list(cumulative_ratio)
 markers = {}
 gates = {}
 for item in root.iter("item"):
@@ -96,15 +101,13 @@ for item in root.iter("item"):
 print(f"antenna-gds: {args.gds}, {len(categories)} rules")
 for category in sorted(markers):
     print(f"antenna-gds: {category}: {markers[category]} markers")
-ratio_names = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
-               "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 for (rule, polygon), (layer, ratios) in sorted(gates.items(), key=lambda entry: entry[0]):
     corners = [float(number) for number in re.findall(r"-?[0-9.]+", polygon)]
     centre = ""
     if len(corners) >= 4:
         xs, ys = corners[0::2], corners[1::2]
         centre = f"gate at ({(min(xs) + max(xs)) / 2:.2f} {(min(ys) + max(ys)) / 2:.2f})"
-    ratio = ratios.get(ratio_names.get(layer, ""), "")
+    ratio = ratios.get(cumulative_ratio.get(layer, ""), "")
     figure = f", ratio {float(ratio):.1f} from {layer}" if ratio else ""
     print(f"antenna-gds: {rule} {centre}{figure}")
 if markers:
